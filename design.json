@@ -1,0 +1,18 @@
+{
+  "top": "rmap_top",
+  "files": ["rtl/common/*.v", "rtl/slice/*.v", "rtl/top/*.v"],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
+             {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "bench": {"top": "rmap_top_tb", "files": ["tb/top/rmap_top_ref.sv", "tb/top/rmap_top_tb.sv"], "inc": [], "data": [], "seconds": 20,
+            "plusargs": ["+test=workload"]},
+  "spec": "doc/interface.rst",
+  "model": "tb/top/rmap_top_ref.sv",
+  "macros": ["fakeram7_128x64", "fakeram7_64x256", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/rmap_top/setup.tcl", "sdc": ["constraints/rmap_top.func.sdc"]},
+  "goal": {"figure": "bench_invalidate_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

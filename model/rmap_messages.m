@@ -1,0 +1,697 @@
+-- ============================================================================
+-- rmap_messages.m
+-- Invalidate, insert and fence message protocol
+-- ============================================================================
+
+const
+  OWNERS       : 2;
+  PAGES        : 2;
+  SLOTS        : 2;
+  LINK_DEPTH   : 2;
+  INSQ_DEPTH   : 2;
+  CMDQ_DEPTH   : 2;
+  DEPQ_DEPTH   : 2;
+  RECQ_DEPTH   : 2;
+  OUTBOX_DEPTH : 5;
+  QUEUE_MAX    : 5;
+
+type
+  owner_t : 0 .. OWNERS - 1;
+  page_t  : 0 .. PAGES - 1;
+  slice_t : 0 .. PAGES - 1;
+  slot_t  : 0 .. SLOTS - 1;
+  round_t : 0 .. 1;
+  count_t : 0 .. QUEUE_MAX;
+  range_t : array [page_t] of boolean;
+
+  translation_t : enum { T_NONE, T_REQUESTED, T_CACHED };
+  issue_t       : enum { I_LOOKUP, I_MARK, I_DONE };
+
+  -- messages
+  message_kind_t : enum {
+    M_INSERT, M_ACK, M_FLUSH_ACK,
+    M_LOOKUP, M_INSERT_CMD, M_REJECT, M_MARK,
+    M_PATCH, M_POISON, M_FENCE, M_FLUSH
+  };
+
+  message_t : record
+    kind  : message_kind_t;
+    owner : owner_t;
+    page  : page_t;
+    slot  : slot_t;
+    round : round_t;
+    span  : range_t;
+  end;
+
+  queue_t : record
+    count : count_t;
+    entry : array [0 .. QUEUE_MAX - 1] of message_t;
+  end;
+
+  -- tracker slot
+  slot_state_t : record
+    active       : boolean;
+    round        : round_t;
+    span         : range_t;
+    acked        : array [owner_t] of boolean;
+    mark_pending : boolean;
+    issue        : array [slice_t] of issue_t;
+    inserts_ahead : array [slice_t] of count_t;
+  end;
+
+var
+  -- owners
+  translation : array [owner_t] of array [page_t] of translation_t;
+  discard     : array [owner_t] of array [page_t] of boolean;
+  stale       : array [owner_t] of array [page_t] of array [slot_t] of boolean;
+  outbox      : array [owner_t] of queue_t;
+
+  -- top
+  own_ins     : queue_t;
+  flushing    : array [owner_t] of boolean;
+  tracker     : array [slot_t] of slot_state_t;
+  splitting   : boolean;
+  split_slot  : slot_t;
+  insert_queue : array [slice_t] of queue_t;
+  command_queue : array [slice_t] of queue_t;
+  lane_marks  : array [owner_t] of array [slot_t] of array [round_t] of count_t;
+  lane_taken  : array [slice_t] of array [owner_t] of boolean;
+  record_queue : array [owner_t] of queue_t;
+
+  -- slices
+  chain       : array [slice_t] of array [owner_t] of boolean;
+  dep_queue   : array [slice_t] of queue_t;
+
+-- ============================================================================
+-- Queue helpers
+-- ============================================================================
+
+procedure push(var queue : queue_t; depth : count_t; message : message_t);
+begin
+  assert queue.count < depth "queue overflow";
+  queue.entry[queue.count] := message;
+  queue.count := queue.count + 1;
+end;
+
+procedure pop(var queue : queue_t);
+begin
+  assert queue.count > 0 "pop of empty queue";
+  for i : 0 .. QUEUE_MAX - 2 do
+    if i + 1 < queue.count then
+      queue.entry[i] := queue.entry[i + 1];
+    end;
+  end;
+  queue.count := queue.count - 1;
+  undefine queue.entry[queue.count];
+end;
+
+procedure empty(var queue : queue_t);
+begin
+  queue.count := 0;
+  undefine queue.entry;
+end;
+
+-- On FLUSH the owner drops its unsent INSERTs and FLUSH_ACKs, whose
+-- translations are gone. ACKs stay because the tracker may still wait.
+procedure purge(var queue : queue_t);
+var kept : queue_t;
+begin
+  empty(kept);
+  for i : 0 .. QUEUE_MAX - 1 do
+    if i < queue.count then
+      if queue.entry[i].kind = M_ACK then
+        kept.entry[kept.count] := queue.entry[i];
+        kept.count := kept.count + 1;
+      end;
+    end;
+  end;
+  queue := kept;
+end;
+
+function room(queue : queue_t; depth : count_t; needed : count_t) : boolean;
+begin
+  return queue.count + needed <= depth;
+end;
+
+-- ============================================================================
+-- Message builders
+-- ============================================================================
+
+function owner_message(kind : message_kind_t; owner : owner_t; page : page_t) : message_t;
+var message : message_t;
+begin
+  undefine message;
+  message.kind := kind;
+  message.owner := owner;
+  message.page := page;
+  return message;
+end;
+
+function tag_message(kind : message_kind_t; owner : owner_t; slot : slot_t; round : round_t) : message_t;
+var message : message_t;
+begin
+  undefine message;
+  message.kind := kind;
+  message.owner := owner;
+  message.slot := slot;
+  message.round := round;
+  return message;
+end;
+
+function mark_message(slot : slot_t; round : round_t) : message_t;
+var message : message_t;
+begin
+  undefine message;
+  message.kind := M_MARK;
+  message.slot := slot;
+  message.round := round;
+  return message;
+end;
+
+function fence_message(slot : slot_t; round : round_t; span : range_t) : message_t;
+var message : message_t;
+begin
+  undefine message;
+  message.kind := M_FENCE;
+  message.slot := slot;
+  message.round := round;
+  message.span := span;
+  return message;
+end;
+
+function flush_message() : message_t;
+var message : message_t;
+begin
+  undefine message;
+  message.kind := M_FLUSH;
+  return message;
+end;
+
+-- ============================================================================
+-- Ownership
+-- ============================================================================
+
+procedure forget(owner : owner_t; page : page_t);
+begin
+  translation[owner][page] := T_NONE;
+  undefine discard[owner][page];
+  for s : slot_t do
+    stale[owner][page][s] := false;
+  end;
+end;
+
+-- A completion may leave only when no owner holds, or can still come to
+-- use, a translation that existed when its request became active.
+function owners_clear(slot : slot_t) : boolean;
+begin
+  for o : owner_t do
+    for p : page_t do
+      if tracker[slot].span[p] & stale[o][p][slot] then
+        if translation[o][p] = T_CACHED then
+          return false;
+        end;
+        if translation[o][p] = T_REQUESTED & !discard[o][p] then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure free_slot(slot : slot_t);
+begin
+  undefine tracker[slot];
+  tracker[slot].active := false;
+  for o : owner_t do
+    for p : page_t do
+      stale[o][p][slot] := false;
+    end;
+  end;
+end;
+
+function covered(page : page_t) : boolean;
+begin
+  for s : slot_t do
+    if tracker[s].active then
+      if tracker[s].span[page] then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- ============================================================================
+-- Start state
+-- ============================================================================
+
+startstate "idle"
+begin
+  for o : owner_t do
+    for p : page_t do
+      forget(o, p);
+    end;
+    empty(outbox[o]);
+    empty(record_queue[o]);
+    flushing[o] := false;
+    for s : slot_t do
+      for r : round_t do
+        lane_marks[o][s][r] := 0;
+      end;
+    end;
+  end;
+  empty(own_ins);
+  for s : slot_t do
+    free_slot(s);
+  end;
+  splitting := false;
+  undefine split_slot;
+  for c : slice_t do
+    empty(insert_queue[c]);
+    empty(command_queue[c]);
+    empty(dep_queue[c]);
+    for o : owner_t do
+      chain[c][o] := false;
+      lane_taken[c][o] := false;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Owners
+-- ============================================================================
+
+ruleset o : owner_t; p : page_t do
+
+  rule "owner requests translation"
+    translation[o][p] = T_NONE
+  ==>
+  begin
+    translation[o][p] := T_REQUESTED;
+    discard[o][p] := false;
+  end;
+
+  rule "translation returns"
+    translation[o][p] = T_REQUESTED
+  ==>
+  begin
+    if discard[o][p] then
+      forget(o, p);
+    else
+      translation[o][p] := T_CACHED;
+      undefine discard[o][p];
+      push(outbox[o], OUTBOX_DEPTH, owner_message(M_INSERT, o, p));
+    end;
+  end;
+
+endruleset;
+
+ruleset o : owner_t do
+
+  rule "owner sends on own_ins"
+    outbox[o].count > 0 & room(own_ins, LINK_DEPTH, 1)
+  ==>
+  begin
+    push(own_ins, LINK_DEPTH, outbox[o].entry[0]);
+    pop(outbox[o]);
+  end;
+
+  -- The owner never waits for own_ins before taking a record.
+  rule "owner takes record"
+    record_queue[o].count > 0
+  ==>
+  var taken : message_t;
+  begin
+    taken := record_queue[o].entry[0];
+    pop(record_queue[o]);
+    switch taken.kind
+    case M_PATCH, M_POISON:
+      if translation[o][taken.page] != T_CACHED then
+        error "record for a translation that the owner does not hold";
+      end;
+      forget(o, taken.page);
+    case M_FENCE:
+      if !tracker[taken.slot].active then
+        error "fence for a free slot";
+      end;
+      if tracker[taken.slot].round != taken.round | tracker[taken.slot].acked[o] then
+        error "fence of a round that the tracker is not in";
+      end;
+      for p : page_t do
+        if taken.span[p] & translation[o][p] = T_REQUESTED then
+          discard[o][p] := true;
+        end;
+      end;
+      push(outbox[o], OUTBOX_DEPTH, tag_message(M_ACK, o, taken.slot, taken.round));
+    case M_FLUSH:
+      for p : page_t do
+        if translation[o][p] = T_CACHED then
+          forget(o, p);
+        end;
+      end;
+      purge(outbox[o]);
+      push(outbox[o], OUTBOX_DEPTH, owner_message(M_FLUSH_ACK, o, 0));
+      undefine outbox[o].entry[outbox[o].count - 1].page;
+    else
+      error "owner record queue holds a message that is not a record";
+    end;
+  end;
+
+endruleset;
+
+-- ============================================================================
+-- Request intake and splitter
+-- ============================================================================
+
+ruleset s : slot_t; low : boolean; high : boolean do
+
+  rule "splitter takes request"
+    !tracker[s].active & !splitting & (low | high)
+    & forall o : owner_t do !flushing[o] endforall
+  ==>
+  begin
+    tracker[s].active := true;
+    tracker[s].round := 0;
+    tracker[s].span[0] := low;
+    tracker[s].span[1] := high;
+    tracker[s].mark_pending := false;
+    for o : owner_t do
+      tracker[s].acked[o] := false;
+    end;
+    for c : slice_t do
+      tracker[s].issue[c] := (tracker[s].span[c] ? I_LOOKUP : I_MARK);
+      tracker[s].inserts_ahead[c] := insert_queue[c].count;
+    end;
+    for o : owner_t do
+      for p : page_t do
+        if tracker[s].span[p] & translation[o][p] != T_NONE then
+          stale[o][p][s] := true;
+        end;
+      end;
+    end;
+    splitting := true;
+    split_slot := s;
+  end;
+
+endruleset;
+
+ruleset c : slice_t do
+
+  -- Commands of a request wait for every insert that was accepted before
+  -- the request became active.
+  rule "splitter issues to lane"
+    splitting
+    & tracker[split_slot].issue[c] != I_DONE
+    & tracker[split_slot].inserts_ahead[c] = 0
+    & room(command_queue[c], CMDQ_DEPTH, 1)
+  ==>
+  begin
+    if tracker[split_slot].issue[c] = I_LOOKUP then
+      push(command_queue[c], CMDQ_DEPTH, owner_message(M_LOOKUP, 0, c));
+      undefine command_queue[c].entry[command_queue[c].count - 1].owner;
+      tracker[split_slot].issue[c] := I_MARK;
+    else
+      push(command_queue[c], CMDQ_DEPTH, mark_message(split_slot, 0));
+      tracker[split_slot].issue[c] := I_DONE;
+    end;
+    if forall x : slice_t do tracker[split_slot].issue[x] = I_DONE endforall then
+      undefine tracker[split_slot].issue;
+      undefine tracker[split_slot].inserts_ahead;
+      splitting := false;
+      undefine split_slot;
+    end;
+  end;
+
+  rule "lane takes from insert queue"
+    insert_queue[c].count > 0 & room(command_queue[c], CMDQ_DEPTH, 1)
+  ==>
+  begin
+    push(command_queue[c], CMDQ_DEPTH, insert_queue[c].entry[0]);
+    pop(insert_queue[c]);
+    if splitting then
+      if tracker[split_slot].inserts_ahead[c] > 0 then
+        tracker[split_slot].inserts_ahead[c] := tracker[split_slot].inserts_ahead[c] - 1;
+      end;
+    end;
+  end;
+
+endruleset;
+
+-- ============================================================================
+-- Owner command intake
+-- ============================================================================
+
+rule "intake takes from own_ins"
+  own_ins.count > 0
+  & (own_ins.entry[0].kind != M_INSERT
+     | room(insert_queue[own_ins.entry[0].page], INSQ_DEPTH, 1))
+==>
+var message : message_t;
+var owner : owner_t;
+begin
+  message := own_ins.entry[0];
+  owner := message.owner;
+  pop(own_ins);
+  switch message.kind
+  case M_INSERT:
+    if !flushing[owner] then
+      if covered(message.page) then
+        message.kind := M_REJECT;
+      else
+        message.kind := M_INSERT_CMD;
+      end;
+      push(insert_queue[message.page], INSQ_DEPTH, message);
+    end;
+  case M_ACK:
+    if !flushing[owner] then
+      if !tracker[message.slot].active then
+        error "ACK for a free slot";
+      end;
+      if tracker[message.slot].round != message.round | tracker[message.slot].acked[owner] then
+        error "ACK that the tracker does not expect";
+      end;
+      tracker[message.slot].acked[owner] := true;
+      if forall x : owner_t do tracker[message.slot].acked[x] endforall then
+        if message.round = 0 then
+          tracker[message.slot].round := 1;
+          tracker[message.slot].mark_pending := true;
+          for x : owner_t do
+            tracker[message.slot].acked[x] := false;
+          end;
+        else
+          if !owners_clear(message.slot) then
+            error "completion leaves while an owner may use a translation of its range";
+          end;
+          free_slot(message.slot);
+        end;
+      end;
+    end;
+  case M_FLUSH_ACK:
+    if !flushing[owner] then
+      error "FLUSH_ACK that the top does not expect";
+    end;
+    flushing[owner] := false;
+  else
+    error "own_ins holds a message that is not an owner command";
+  end;
+end;
+
+-- The second-round MARK uses the insert bus, so it lands behind every
+-- insert that was accepted before it.
+ruleset s : slot_t do
+  rule "tracker sends second-round MARK"
+    tracker[s].active & tracker[s].mark_pending
+    & forall c : slice_t do room(insert_queue[c], INSQ_DEPTH, 1) endforall
+  ==>
+  begin
+    for c : slice_t do
+      push(insert_queue[c], INSQ_DEPTH, mark_message(s, 1));
+    end;
+    tracker[s].mark_pending := false;
+  end;
+endruleset;
+
+-- ============================================================================
+-- Slices
+-- ============================================================================
+
+function chain_length(c : slice_t) : count_t;
+var length : count_t;
+begin
+  length := 0;
+  for o : owner_t do
+    if chain[c][o] then
+      length := length + 1;
+    end;
+  end;
+  return length;
+end;
+
+ruleset c : slice_t do
+
+  rule "slice executes command"
+    command_queue[c].count > 0
+    & (command_queue[c].entry[0].kind != M_LOOKUP
+       | room(dep_queue[c], DEPQ_DEPTH, chain_length(c)))
+    & room(dep_queue[c], DEPQ_DEPTH, 1)
+  ==>
+  var command : message_t;
+  begin
+    command := command_queue[c].entry[0];
+    pop(command_queue[c]);
+    switch command.kind
+    case M_LOOKUP:
+      for o : owner_t do
+        if chain[c][o] then
+          push(dep_queue[c], DEPQ_DEPTH, owner_message(M_PATCH, o, c));
+          chain[c][o] := false;
+        end;
+      end;
+    case M_INSERT_CMD:
+      if chain[c][command.owner] then
+        error "second record of one owner in a chain";
+      end;
+      chain[c][command.owner] := true;
+    case M_REJECT:
+      push(dep_queue[c], DEPQ_DEPTH, owner_message(M_POISON, command.owner, c));
+    case M_MARK:
+      push(dep_queue[c], DEPQ_DEPTH, command);
+    else
+      error "slice command queue holds a message that is not a command";
+    end;
+  end;
+
+endruleset;
+
+-- ============================================================================
+-- Gather
+-- ============================================================================
+
+ruleset c : slice_t; o : owner_t do
+
+  rule "lane takes record"
+    dep_queue[c].count > 0
+    & (dep_queue[c].entry[0].kind = M_PATCH | dep_queue[c].entry[0].kind = M_POISON)
+    & dep_queue[c].entry[0].owner = o
+    & room(record_queue[o], RECQ_DEPTH, 1)
+  ==>
+  begin
+    push(record_queue[o], RECQ_DEPTH, dep_queue[c].entry[0]);
+    pop(dep_queue[c]);
+  end;
+
+  -- Each lane takes a MARK on its own. The last MARK of a tag also queues
+  -- the FENCE, so that lane needs room for it.
+  rule "lane takes MARK"
+    dep_queue[c].count > 0
+    & dep_queue[c].entry[0].kind = M_MARK
+    & !lane_taken[c][o]
+    & (lane_marks[o][dep_queue[c].entry[0].slot][dep_queue[c].entry[0].round] + 1 < PAGES
+       | room(record_queue[o], RECQ_DEPTH, 1))
+  ==>
+  var mark : message_t;
+  begin
+    mark := dep_queue[c].entry[0];
+    lane_taken[c][o] := true;
+    lane_marks[o][mark.slot][mark.round] := lane_marks[o][mark.slot][mark.round] + 1;
+    if lane_marks[o][mark.slot][mark.round] = PAGES then
+      lane_marks[o][mark.slot][mark.round] := 0;
+      push(record_queue[o], RECQ_DEPTH, fence_message(mark.slot, mark.round, tracker[mark.slot].span));
+    end;
+    if forall x : owner_t do lane_taken[c][x] endforall then
+      for x : owner_t do
+        lane_taken[c][x] := false;
+      end;
+      pop(dep_queue[c]);
+    end;
+  end;
+
+endruleset;
+
+-- ============================================================================
+-- Core reset
+-- ============================================================================
+
+-- Owners are not reset. Their outboxes and the translations they hold
+-- survive, so every owner is sent FLUSH.
+rule "core reset"
+  true
+==>
+begin
+  for s : slot_t do
+    free_slot(s);
+  end;
+  splitting := false;
+  undefine split_slot;
+  empty(own_ins);
+  for c : slice_t do
+    empty(insert_queue[c]);
+    empty(command_queue[c]);
+    empty(dep_queue[c]);
+    for o : owner_t do
+      chain[c][o] := false;
+      lane_taken[c][o] := false;
+    end;
+  end;
+  for o : owner_t do
+    empty(record_queue[o]);
+    for s : slot_t do
+      for r : round_t do
+        lane_marks[o][s][r] := 0;
+      end;
+    end;
+    push(record_queue[o], RECQ_DEPTH, flush_message());
+    flushing[o] := true;
+  end;
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+-- Every translation that an owner holds is in the index, or is on its way
+-- there, or has a record or FLUSH on its way back to the owner.
+function queued(queue : queue_t; kind : message_kind_t; owner : owner_t; page : page_t) : boolean;
+begin
+  for i : 0 .. QUEUE_MAX - 1 do
+    if i < queue.count then
+      if queue.entry[i].kind = kind then
+        if kind = M_FLUSH then
+          return true;
+        end;
+        if queue.entry[i].owner = owner & queue.entry[i].page = page then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function tracked(o : owner_t; p : page_t) : boolean;
+begin
+  return chain[p][o]
+    | queued(outbox[o], M_INSERT, o, p)
+    | queued(own_ins, M_INSERT, o, p)
+    | queued(insert_queue[p], M_INSERT_CMD, o, p)
+    | queued(insert_queue[p], M_REJECT, o, p)
+    | queued(command_queue[p], M_INSERT_CMD, o, p)
+    | queued(command_queue[p], M_REJECT, o, p)
+    | queued(dep_queue[p], M_PATCH, o, p)
+    | queued(dep_queue[p], M_POISON, o, p)
+    | queued(record_queue[o], M_PATCH, o, p)
+    | queued(record_queue[o], M_POISON, o, p)
+    | queued(record_queue[o], M_FLUSH, o, p);
+end;
+
+invariant "every cached translation is indexed or has a record on its way"
+  forall o : owner_t do
+    forall p : page_t do
+      translation[o][p] = T_CACHED -> tracked(o, p)
+    endforall
+  endforall;
+
+liveness "every request completes and every FLUSH is acknowledged"
+  forall s : slot_t do !tracker[s].active endforall
+  & forall o : owner_t do !flushing[o] endforall;
