@@ -450,8 +450,12 @@ were waiting to leave on dep\_. Other commands can delay a LOOKUP by a few
 cycles but never reorder it.
 
 A slice accepts one LOOKUP per cycle on an index without hits, and one INSERT
-every two cycles. A WALK with no matching entry takes 256 cycles, and each
-match adds at least one. The figures of section 13 hold these rates.
+every two cycles. A WALK with no matching entry takes exactly 256 cycles of
+the pipeline, one for each set, with no cycle of its own at its start or
+end, and each match adds at least one. A LOOKUP accepted right after such a
+WALK therefore gives its result 257 cycles after the LOOKUP accepted right
+before it. The figures of section 13 hold these rates, and lookup_cycles and
+walk_cycles have no margin.
 
 cmd_ready is low for 128 cycles after reset while the index is cleared, and
 during error recovery (section 11). It can also fall for a cycle or more
