@@ -63,8 +63,10 @@ clock edge. A reset is taken when it is low at two consecutive rising edges of
 its clock. Every valid and ready output of a port is low from the first rising
 edge at which its domain is in reset until the domain has finished the
 initialisation of section 12. The minimum length of each reset is 30 ns
-(three clk_reg periods), which is more than the two edges that either
-synchronizer needs. Outputs are undefined before the first reset.
+(three clk_reg periods). Such a reset is low at two clk_reg edges at least,
+whatever its phase, so it holds the clk_reg side in reset for at least two
+cycles. That is enough, since every register takes its reset value at the
+first edge in reset. Outputs are undefined before the first reset.
 
 In scan shift (test_mode high) the synchronized resets are held inactive.
 test_mode and scan_en are low in function.
@@ -237,7 +239,9 @@ A command with owner 3 or command 3 is dropped and counted in DROPPED. An ACK
 that no FENCE of that owner awaits, and a FLUSH_ACK that no FLUSH of that
 owner awaits, are dropped, counted in DROPPED, and set
 IRQ_STATUS.UNEXPECTED. An INSERT of an owner that has an unanswered FLUSH is
-dropped and counted in DROPPED.
+never stored. It is sent as INSERT_REJECT and returns as a POISON record
+(section 9.3). The top counts the unanswered FLUSHes of each owner, and each
+FLUSH_ACK answers one of them.
 
 6 Register port
 ===============
@@ -277,7 +281,7 @@ Address Name          Access Reset       Description
 0x06    ERR_LOG       RO     0           [1:0] slice of the last uncorrectable event,
                                          [31] an event was logged; a write clears it
 0x07    COMPLETIONS   RC     0           Invalidate Completions sent
-0x08    REJECTS       RC     0           INSERTs turned into INSERT_REJECT
+0x08    REJECTS       RC     0           INSERTs sent as INSERT_REJECT
 0x09    DROPPED       RC     0           owner commands dropped (section 5.2)
 0x0A    ERR_INJECT    RW     0           [1:0] mode, [2] target, [7:4] slice mask
                                          (section 11.3)
@@ -466,7 +470,11 @@ when the pipeline waits for a macro or for room in the hit buffer.
 
 A hit entry, a poison, a MARK and a FLUSH wait in order in a ten-place hit
 buffer and a hazard table of HAZARD_DEPTH places (8 by default) until the
-chain walker has sent them. The walker sends one record every two cycles
+chain walker has sent them. Each command reserves places for what it may add:
+LOOKUP, INSERT, INSERT_REJECT and MARK one, each set that a WALK reads two.
+A command enters P1 only while the free places of the hit buffer cover its
+own reservation and those of the commands that will be in P2 to P5 in the
+next cycle, so a WALK reads one set a cycle. The walker sends one record every two cycles
 while dep_ready is high. A deeper table lets lookups run further ahead of the
 walker. The rates of LOOKUP, INSERT and WALK do not depend on the depth.
 
@@ -511,7 +519,8 @@ active request in the cycle in which own_ins accepts it, including a request
 that becomes active in that cycle. If its page lies in the range of one of
 them, with its PASID equal to the request's or the request global, it is sent
 as INSERT_REJECT and returns to the owner as a POISON record, counted in
-REJECTS. Otherwise it is stored, or returns as a POISON record if the slice
+REJECTS. An INSERT of an owner with an unanswered FLUSH is treated the same
+way. Otherwise it is stored, or returns as a POISON record if the slice
 has no room (section 8.2). The commands of a request enter a slice only after
 every INSERT accepted before the request became active.
 
@@ -548,8 +557,13 @@ its MARKs followed.
 order.
 
 10.7 A FLUSH reaches every owner in its lane's order. From the entry of a
-FLUSH into an owner lane until that owner's FLUSH_ACK, INSERTs of that owner
-are dropped.
+FLUSH into an owner lane until the FLUSH_ACK that answers it, INSERTs of that
+owner return as POISON records. An owner that has seen several FLUSHes
+answers each with its own FLUSH_ACK, and its INSERTs are stored again only
+when every one is answered. A translation that the owner obtained after one
+FLUSH but before a later one is therefore either poisoned or dropped by the
+later FLUSH, so no completion can leave while it is in use without an
+entry.
 
 11 Errors
 =========
@@ -559,7 +573,11 @@ are dropped.
 
 Index entries and records are protected by SEC-DED over their fields. A
 single-bit error is corrected in flight and counted on err_corrected, and the
-corrected entry is written back by the command that read it. A record is
+corrected entry is written back at P5 by the command that read it. The
+write-back carries the way's word after forwarding, and is left out for a way
+whose word was replaced by a younger write in the forwarding window. Each
+write-back takes one cycle of the macro's port, so the rates of section 8.3
+hold only without SEC-DED events. A record is
 corrected in flight and freed after it is sent, so it is not written back.
 
 11.2 Uncorrectable errors
@@ -567,11 +585,16 @@ corrected in flight and freed after it is sent, so it is not written back.
 
 An uncorrectable index entry or record, and a chain whose 512th record is not
 the last, are counted on err_uncorrectable. The slice then stops accepting
-commands, finishes the commands already accepted as misses with status ERROR
-(an INSERT stores nothing and returns no POISON record), sends FLUSH on dep\_
-after every record ahead of the error, waits until every hit entry and
-record ahead of it has left, and then clears its index and free list as after
-reset (128 cycles) before accepting commands again. The FLUSH precedes the
+commands and places a FLUSH right after the hit entries, poisons and MARKs
+of the commands ahead of the one that met the error. Every LOOKUP, INSERT,
+INSERT_REJECT and WALK that has entered the pipeline from that one on
+finishes as a miss with status ERROR (an INSERT stores nothing and an
+INSERT_REJECT returns no POISON record, since the FLUSH covers both). A MARK
+in the pipeline is kept and leaves after the FLUSH. Commands still waiting in
+the input buffer wait and are executed normally after the recovery. The slice
+waits until every hit entry, poison, MARK and FLUSH ahead has left on dep\_,
+and then clears its index and free list as after reset (128 cycles) before it
+accepts commands again. The FLUSH precedes the
 slice's next MARK. The chain that held a bad record is not followed further.
 A request in flight completes normally, since its FENCEs follow the FLUSH.
 
@@ -580,8 +603,11 @@ A request in flight completes normally, since its FENCEs follow the FLUSH.
 
 ERR_INJECT drives err_inject of every slice whose bit is set in the slice
 mask. Table 13 gives the modes. While a mode other than 0 is set, every
-codeword that an INSERT writes to the chosen target is corrupted that way
-before it is written.
+codeword that an INSERT writes to the chosen target is corrupted that way on
+its way into the macro, after the encoder. Forwarding carries the clean word,
+so a command that follows the INSERT within four cycles of acceptance may
+see the intended word. Every command accepted four or more cycles after the
+INSERT reads the corrupted word.
 
 Table 13. Error injection modes.
 
@@ -604,8 +630,8 @@ get no completion. Records in the patch queues are lost. The register port's
 clk_reg side is not reset. After release every slice clears its index (128
 cycles) with cmd_ready low, the top sends FLUSH to each owner, and
 pcie_req_ready stays low until all three owners have returned FLUSH_ACK.
-INSERTs of each owner are dropped until its FLUSH_ACK. own_ins_ready may be
-high during this time, so that FLUSH_ACK can arrive.
+INSERTs of each owner return as POISON records until its FLUSH_ACK.
+own_ins_ready may be high during this time, so that FLUSH_ACK can arrive.
 
 A register access that is waiting for clk_core when rst_core_n is asserted is
 performed after the reset ends, on the registers' reset values. An access
@@ -665,5 +691,6 @@ still uses a translation of the range.
    it saw the FENCE.
 4. It never uses a translation that returns after a FENCE whose range covers
    it, and never inserts one.
-5. It answers every FLUSH with one FLUSH_ACK after it has dropped every
-   translation that it holds.
+5. It answers every FLUSH with one FLUSH_ACK on own_ins after it has dropped
+   every translation that it holds, and before any INSERT of a translation
+   that it obtains after the FLUSH.

@@ -1,0 +1,168 @@
+=====================================
+Egret-RMAP design review record
+=====================================
+
+1 Scope
+=======
+
+The architecture was reviewed before design work, by reviewers who had only
+the requirements and the plan and who worked concrete cases through it. A
+second set of cases was later raised against the plan, and the changes that
+followed were reviewed again in the same way, by a reviewer who had only the
+requirements and the change. This record keeps every finding with its
+failing case, its severity, the fix or the reason for none, and the test,
+model property or flow run that covers it.
+
+Bench runs are named LEVEL:RUN (for example slice:same_set is the run
++test=same_set of the rmap_slice testbench). Model properties are named
+after the Murphi model and the invariant, as listed in the Egret-RMAP model
+checking record.
+
+2 Review of the plan
+====================
+
+Table 1 lists the findings of the first review. All were worked into the
+plan before the specification was written.
+
+Table 1. Findings on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A round-two MARK sent on each owner's first ACK put owner 1's
+       in-flight poison behind owner 0's MARK, so owner 1 acknowledged a
+       second fence ahead of its poison and the completion left while owner
+       1 still used the page. Surplus fences were acknowledged after the slot
+       was reused.
+     - serious
+     - Tag is {round, slot}. One MARK(round 1) after the last of the three
+       round-0 ACKs, through every insert queue. Slot freed after the three
+       round-1 ACKs.
+     - top:race; messages model, ownership invariant
+   * - R2
+     - LOOKUP(X), MARK, LOOKUP(X) in one slice: the second LOOKUP read the
+       set before the first cleared it, both hit, the chain was walked twice
+       and a live record was freed.
+     - serious
+     - Index writes forwarded to younger commands of the same set at P4 for
+       three cycles.
+     - slice:same_set; pipeline model, single-hit invariant
+   * - R3
+     - With a wait on any pending write of a set, 16 INSERTs of one page took
+       80 cycles; with a fixed bubble after each write, 512 INSERTs took about
+       1,275 cycles against 1,024.
+     - serious
+     - Forwarding and a port rule under which P1 waits only for a macro that
+       a write owns in that cycle.
+     - slice:workload (insert_cycles); slice:same_set
+   * - R4
+     - Misses held hazard entries and a hit kept its entry for its whole
+       walk, so at depth 4 four long chains stopped the pipeline and the rate
+       depended on the depth.
+     - serious
+     - Misses never use the table. A fixed hit buffer decides admission.
+     - slice:hazard; bench-depth at HAZARD_DEPTH 4, 8 and 16
+   * - R5
+     - An owner that stopped taking records until its ACK was accepted
+       deadlocked the block: ACK behind an INSERT on own_ins, the INSERT
+       behind a full slice, the slice behind the owner's full patch queue.
+     - serious
+     - Owner rule: records are taken while the owner waits on own_ins.
+     - top:owners; messages model, deadlock check
+   * - R6
+     - Moving a slice's dep\_ only when all three lane arbiters granted its
+       MARK together could lock the round-robin pointers.
+     - moderate
+     - Each lane takes a MARK or FLUSH on its own.
+     - top:workload; top:overlap
+   * - R7
+     - lookup_cycles and insert_cycles asked for more distinct sets than a
+       slice has, and walk_cycles measured through the skid buffer read 1.
+     - serious
+     - Figures redefined (interface specification, section 13).
+     - slice:workload (all four figures)
+   * - R8
+     - The four slices are one hardened block and none knew its number, so
+       a WALK recovered a wrong page[1:0].
+     - serious
+     - slice_id[1:0] input, tied at the top.
+     - slice:walk; top:walk
+   * - R9
+     - An INSERT accepted in the cycle that a request became active was
+       neither rejected nor waited for.
+     - minor
+     - The check includes a request that becomes active in that cycle.
+     - top:race
+   * - R10
+     - An uncorrectable SEC-DED error had no safe outcome, correctable
+       errors were never written back, a legal 512-record chain was flagged,
+       and one-cycle pulses under-counted.
+     - serious
+     - FLUSH and FLUSH_ACK, reinitialisation, write-back, 512th-record rule,
+       error counts.
+     - slice:ecc; top:flush
+   * - R11
+     - A reset of clk_core alone emptied the index while owners kept their
+       translations, and an old ACK counted for a new request in the same
+       slot.
+     - serious
+     - FLUSH to each owner after rst_core_n, INSERTs dropped until
+       FLUSH_ACK, pcie_req_ready low until all three.
+     - top:flush; top:resets; messages model, reset rule
+   * - R12
+     - rst_core_n falling while clk_reg captured read data gave a mix of
+       bits; rst_reg_n falling after the request was synchronized made the
+       core write cleared address and data; no reset length covered
+       initialisation.
+     - serious
+     - Crossing data registers without reset, loaded on the handshake.
+       Minimum reset 30 ns. Outcomes in the interface specification,
+       section 12.
+     - top:resets
+   * - R13
+     - ASAP7's only asynchronously reset flop has no scan twin, and
+       shifting through reset synchronizers would fire the resets.
+     - moderate
+     - Synchronous reset on SDFH flops, test_mode holds the resets inactive.
+     - flow synthesis (flop census); scan shift simulation (not yet run)
+   * - R14
+     - With a backlog in its SRAM a patch queue drains at half a record a
+       cycle while four walkers offer about 0.67 per owner.
+     - moderate
+     - 16-record flip-flop FIFO ahead of the SRAM. Half rate is the stated
+       limit.
+     - top:owners
+   * - R15
+     - With one source point per bump and ungated SRAM clocks, the top's IR
+       share read 1.8 to 5%, and the slice's M6 drop was counted nowhere.
+     - serious
+     - SRAM clocks gated by their enables, bumps fed at every strap under
+       the pad, M7 landings at 20 um or closer, 0.5% and 1.5% split.
+     - not yet run (static IR at both levels)
+   * - R16
+     - West-to-east wires over a slice have only the M6 band, and completion
+       fields and ranges crossing the die were not counted.
+     - moderate
+     - Completion fields stay west, only slot and done cross, spine counted
+       against the band.
+     - floorplan check (band free of slice metal); top placement run
+   * - R17
+     - Hold buffers at SRAM inputs (about five an input) were left out of the
+       size plan.
+     - moderate
+     - A bank pair's address and data nets are driven once. HAZARD_DEPTH set
+       from the placed count.
+     - slice placement run (cell census)
+   * - R18
+     - Owners cannot all acknowledge in the cycle after a fence, since the
+       three ACKs share own_ins.
+     - minor
+     - Owners acknowledge in owner order.
+     - top:workload (invalidate_cycles)
