@@ -166,3 +166,163 @@ Table 1. Findings on the plan.
      - minor
      - Owners acknowledge in owner order.
      - top:workload (invalidate_cycles)
+
+3 Second set of cases on the plan
+=================================
+
+Table 2 lists six cases that were later raised by reading the plan and the
+requirements. Each held for the plan, and each was fixed in the
+specification before the RTL was written.
+
+Table 2. Second set of cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - FENCE named only its tag. An owner with a translation request
+       outstanding for the invalidated page could not tell that the
+       translation returning after the FENCE was stale, acknowledged both
+       fences, and used it after the completion.
+     - serious
+     - FENCE carries base page, PASID, global bit and log2 page count
+       (interface specification, section 5.1).
+     - top:race
+   * - S2
+     - A correctable error was written back in the next free port cycle.
+       INSERT X, accepted in between, wrote a new head, and the late scrub
+       wrote the old head back, so the new record was lost.
+     - serious
+     - The command that read the word writes it back at its own P5, after
+       forwarding (section 11.1).
+     - slice:ecc
+   * - S3
+     - Poisons had no ordered storage and no admission check. With the
+       walker busy, a second poison overwrote the first, or a MARK(round 1)
+       left ahead of the poisons, and the completion left while an owner
+       used a rejected translation.
+     - serious
+     - Poisons, MARKs and FLUSHes take places in the hit buffer and hazard
+       table in command order, and every command reserves its place at P1
+       (section 8.4).
+     - slice:full
+   * - S4
+     - After an uncorrectable error the free list was cleared while the
+       walker still had records of an earlier chain to read, so a record
+       was reused under the walker and a later invalidation missed a
+       dependent.
+     - serious
+     - The slice clears its index and free list only after the walker has
+       sent everything ahead of the FLUSH (section 11.2).
+     - slice:ecc
+   * - S5
+     - Asynchronous reset assertion dropped port valid and ready inside the
+       neighbours' setup window, which could corrupt a neighbour that is not
+       reset.
+     - serious
+     - Reset synchronizers assert and release on their clock (section 2).
+     - top:resets; crossings check in sign-off (not yet run on a final
+       netlist)
+   * - S6
+     - A four-place hit buffer could not hold the hits of a WALK that finds
+       both ways of every set matching. One place a set lost entries, two
+       places a set halved the walk rate.
+     - serious
+     - Ten places, two for each stage from P1 to P5, with the admission
+       count of section 8.4.
+     - slice:walk
+
+4 Review of the change
+======================
+
+The changes of section 3 were reviewed by a reviewer who had only the
+requirements and the change. Table 3 lists the findings and what became of
+each.
+
+Table 3. Findings on the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - An INSERT accepted one cycle before a request of its page became
+       active sat behind three other INSERTs of a busy slice. If the lane
+       sent the request's LOOKUP first, the LOOKUP missed, the INSERT was
+       stored afterwards, and the completion left with the entry live.
+     - serious
+     - Already handled. The commands of a request enter a slice only after
+       every INSERT accepted before the request became active (section
+       9.3).
+     - top:race
+   * - V2
+     - If FLUSH_ACK and an INSERT of a translation fetched after the FLUSH
+       could pass each other, the INSERT was dropped and the owner used a
+       translation with no entry. With two FLUSHes and one FLUSH_ACK, every
+       later INSERT was dropped.
+     - serious
+     - FLUSH_ACK travels on own_ins in the owner's order, one for each
+       FLUSH, counted per owner. INSERTs during the wait return as POISON
+       records and are never dropped silently (sections 5.2 and 10.7, owner
+       rule 5).
+     - top:flush
+   * - V3
+     - A MARK right behind a LOOKUP that met an uncorrectable error was
+       finished as a miss, so its FENCE was never sent and the request never
+       completed.
+     - serious
+     - MARKs in the pipeline keep their place after the FLUSH (section
+       11.2).
+     - slice:ecc
+   * - V4
+     - A scrub that wrote the word corrected at P3 could overwrite a newer
+       entry that P4 had taken by forwarding.
+     - moderate
+     - The write-back carries the word after forwarding and is left out for
+       a forwarded way (section 11.1).
+     - slice:ecc
+   * - V5
+     - An injected word on the forwarding path was used without a SEC-DED
+       check, so the outcome depended on command spacing.
+     - moderate
+     - Corruption is applied after the encoder on the macro's write data,
+       and forwarding carries the clean word (section 11.3).
+     - slice:ecc
+   * - V6
+     - Counted in the cycle before P1 over P1 to P5 plus its own, the
+       admission rule needed twelve places for a WALK set, and an empty
+       WALK took 307 cycles.
+     - minor
+     - The count covers the commands that will be in P2 to P5 in the next
+       cycle (section 8.4).
+     - slice:walk (walk_cycles)
+   * - V7
+     - A scrub costs one port cycle, so the rates fail under injection.
+     - minor
+     - The rates are stated for operation without SEC-DED events (section
+       11.1). No test change.
+     - none needed
+   * - V8
+     - A 30 ns reset can be sampled at only two clk_reg edges.
+     - minor
+     - Two cycles of reset are enough, since every register takes its reset
+       value at the first edge (section 2).
+     - top:resets
+   * - V9
+     - If ERR_INJECT were written in clk_reg and synchronized bit by bit,
+       a slice could see a mode that was never written.
+     - minor
+     - No fault here. The register block is in clk_core, so ERR_INJECT
+       changes on one clk_core edge.
+     - none needed
