@@ -430,7 +430,10 @@ Each slice has two ways of 256 sets and 512 records.
   (SET_FULL, which takes precedence), or no record is free (NO_RECORD),
   nothing is stored, the insert leaves on dep\_ as a POISON record with its owner,
   structure, field, page and tag 0, and res_status gives the reason.
-  A slice holds at most 512 records, and an entry at most 512.
+  A slice holds at most 512 records, and an entry at most 512. The records
+  of a cleared entry are free again only once the walker has sent them on
+  dep\_, so an INSERT can meet NO_RECORD while records of earlier hits are
+  still waiting.
 - INSERT_REJECT stores nothing. It leaves on dep\_ as a POISON record, in
   command order.
 - WALK visits every set and clears every valid entry whose page equals
@@ -448,9 +451,9 @@ A LOOKUP or INSERT accepted at a rising edge gives its result in the cycle
 that starts five edges later, a latency of 6 cycles counted from the cycle of
 acceptance to the cycle of res_valid. The bound is 7. The bound holds for
 every uncontended LOOKUP: one accepted when none of the four commands accepted
-before it was a hit, an INSERT, an INSERT_REJECT or a command that met a
-SEC-DED error, and fewer than four hit entries, poisons, MARKs and FLUSHes
-were waiting to leave on dep\_. Other commands can delay a LOOKUP by a few
+before it was a hit, an INSERT, an INSERT_REJECT, a WALK or a command that
+met a SEC-DED error, no WALK was in progress, and fewer than four hit
+entries, poisons, MARKs and FLUSHes were waiting to leave on dep\_. Other commands can delay a LOOKUP by a few
 cycles but never reorder it.
 
 A slice accepts one LOOKUP per cycle on an index without hits, and one INSERT
@@ -461,8 +464,9 @@ WALK therefore gives its result 257 cycles after the LOOKUP accepted right
 before it. The figures of section 13 hold these rates, and lookup_cycles and
 walk_cycles have no margin.
 
-cmd_ready is low for 128 cycles after reset while the index is cleared, and
-during error recovery (section 11). It can also fall for a cycle or more
+cmd_ready is low for at least 128 and at most 132 cycles after the first
+cycle with rst_core_n high, while the index is cleared, and during error
+recovery (section 11). It can also fall for a cycle or more
 when the pipeline waits for a macro or for room in the hit buffer.
 
 8.4 Dependent records
@@ -572,7 +576,9 @@ entry.
 -----------------------
 
 Index entries and records are protected by SEC-DED over their fields. A
-single-bit error is corrected in flight and counted on err_corrected, and the
+single-bit error is corrected in flight and counted on err_corrected (once
+for every erroneous word that a command or the walker decodes, even when
+forwarding then replaces it), and the
 corrected entry is written back at P5 by the command that read it. The
 write-back carries the way's word after forwarding, and is left out for a way
 whose word was replaced by a younger write in the forwarding window. Each
@@ -594,8 +600,16 @@ in the pipeline is kept and leaves after the FLUSH. Commands still waiting in
 the input buffer wait and are executed normally after the recovery. The slice
 waits until every hit entry, poison, MARK and FLUSH ahead has left on dep\_,
 and then clears its index and free list as after reset (128 cycles) before it
-accepts commands again. The FLUSH precedes the
-slice's next MARK. The chain that held a bad record is not followed further.
+accepts commands again.
+
+An uncorrectable record, or a chain error, is found by the walker. The walker
+then sends nothing more of that chain, the FLUSH is placed after every entry
+already in the hit buffer and the hazard table, and the commands in the
+pipeline at that time finish as above. In both cases every MARK accepted
+after the failing command, or after the walker met the error, leaves after
+the FLUSH. A WALK that meets an uncorrectable entry gives res_hit 0 and
+status ERROR, after the chains of the entries that it matched in earlier
+sets. The chain that held a bad record is not followed further.
 A request in flight completes normally, since its FENCEs follow the FLUSH.
 
 11.3 Error injection
@@ -603,8 +617,9 @@ A request in flight completes normally, since its FENCEs follow the FLUSH.
 
 ERR_INJECT drives err_inject of every slice whose bit is set in the slice
 mask. Table 13 gives the modes. While a mode other than 0 is set, every
-codeword that an INSERT writes to the chosen target is corrupted that way on
-its way into the macro, after the encoder. Forwarding carries the clean word,
+codeword that an INSERT writes for its own entry or record in the chosen
+target is corrupted that way on its way into the macro, after the encoder. A
+write-back of a corrected word is never corrupted. Forwarding carries the clean word,
 so a command that follows the INSERT within four cycles of acceptance may
 see the intended word. Every command accepted four or more cycles after the
 INSERT reads the corrupted word.
