@@ -240,8 +240,12 @@ that no FENCE of that owner awaits, and a FLUSH_ACK that no FLUSH of that
 owner awaits, are dropped, counted in DROPPED, and set
 IRQ_STATUS.UNEXPECTED. An INSERT of an owner that has an unanswered FLUSH is
 never stored. It is sent as INSERT_REJECT and returns as a POISON record
-(section 9.3). The top counts the unanswered FLUSHes of each owner, and each
-FLUSH_ACK answers one of them.
+(section 9.3). The top counts the unanswered FLUSHes of each owner from the
+cycle a FLUSH enters the owner's lane, and each FLUSH_ACK answers one of
+them. A FLUSH_ACK is expected only for a FLUSH that the owner has already
+taken on own\ *k*\ _rec; an earlier one is unexpected. From a core reset until
+an owner's FLUSH_ACK, every ACK of that owner is dropped and counted in
+DROPPED, since it can only answer a FENCE from before the reset.
 
 6 Register port
 ===============
@@ -707,5 +711,8 @@ still uses a translation of the range.
 4. It never uses a translation that returns after a FENCE whose range covers
    it, and never inserts one.
 5. It answers every FLUSH with one FLUSH_ACK on own_ins after it has dropped
-   every translation that it holds, and before any INSERT of a translation
-   that it obtains after the FLUSH.
+   every translation that it holds and every INSERT that it has not yet sent,
+   and before any INSERT of a translation that it obtains after the FLUSH.
+   ACKs that it has not yet sent stay, in their order.
+6. It takes a FLUSH record only when no FLUSH_ACK of its own is still
+   waiting to be sent.

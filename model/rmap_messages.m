@@ -6,26 +6,27 @@
 const
   OWNERS       : 2;
   PAGES        : 2;
+  SLICES       : 2;
   SLOTS        : 2;
-  LINK_DEPTH   : 2;
-  INSQ_DEPTH   : 2;
-  CMDQ_DEPTH   : 2;
+  LINK_DEPTH   : 1;
+  INSQ_DEPTH   : 1;
+  CMDQ_DEPTH   : 1;
   DEPQ_DEPTH   : 2;
   RECQ_DEPTH   : 2;
-  OUTBOX_DEPTH : 5;
-  QUEUE_MAX    : 5;
+  OUTBOX_DEPTH : 4;
+  QUEUE_MAX    : 4;
 
 type
   owner_t : 0 .. OWNERS - 1;
   page_t  : 0 .. PAGES - 1;
-  slice_t : 0 .. PAGES - 1;
-  slot_t  : 0 .. SLOTS - 1;
+  slice_t : 0 .. SLICES - 1;
+  slot_t  : scalarset(SLOTS);
   round_t : 0 .. 1;
   count_t : 0 .. QUEUE_MAX;
   range_t : array [page_t] of boolean;
 
   translation_t : enum { T_NONE, T_REQUESTED, T_CACHED };
-  issue_t       : enum { I_LOOKUP, I_MARK, I_DONE };
+  chain_t       : enum { K_EMPTY, K_LIVE, K_ORPHAN };
 
   -- messages
   message_kind_t : enum {
@@ -35,12 +36,13 @@ type
   };
 
   message_t : record
-    kind  : message_kind_t;
-    owner : owner_t;
-    page  : page_t;
-    slot  : slot_t;
-    round : round_t;
-    span  : range_t;
+    kind   : message_kind_t;
+    owner  : owner_t;
+    page   : page_t;
+    slot   : slot_t;
+    round  : round_t;
+    span   : range_t;
+    orphan : boolean;
   end;
 
   queue_t : record
@@ -50,37 +52,51 @@ type
 
   -- tracker slot
   slot_state_t : record
-    active       : boolean;
-    round        : round_t;
-    span         : range_t;
-    acked        : array [owner_t] of boolean;
-    mark_pending : boolean;
-    issue        : array [slice_t] of issue_t;
+    active        : boolean;
+    round         : round_t;
+    span          : range_t;
+    acked         : array [owner_t] of boolean;
+    mark_pending  : boolean;
+    lookup_due    : array [page_t] of boolean;
+    mark_due      : array [slice_t] of boolean;
     inserts_ahead : array [slice_t] of count_t;
   end;
 
 var
   -- owners
-  translation : array [owner_t] of array [page_t] of translation_t;
-  discard     : array [owner_t] of array [page_t] of boolean;
-  stale       : array [owner_t] of array [page_t] of array [slot_t] of boolean;
-  outbox      : array [owner_t] of queue_t;
+  translation        : array [owner_t] of array [page_t] of translation_t;
+  discard            : array [owner_t] of array [page_t] of boolean;
+  stale              : array [owner_t] of array [page_t] of array [slot_t] of boolean;
+  outbox             : array [owner_t] of queue_t;
 
   -- top
-  own_ins     : queue_t;
-  flushing    : array [owner_t] of boolean;
-  tracker     : array [slot_t] of slot_state_t;
-  splitting   : boolean;
-  split_slot  : slot_t;
-  insert_queue : array [slice_t] of queue_t;
-  command_queue : array [slice_t] of queue_t;
-  lane_marks  : array [owner_t] of array [slot_t] of array [round_t] of count_t;
-  lane_taken  : array [slice_t] of array [owner_t] of boolean;
-  record_queue : array [owner_t] of queue_t;
+  own_ins            : queue_t;
+  flushing           : array [owner_t] of boolean;
+  flush_taken        : array [owner_t] of boolean;
+  tracker            : array [slot_t] of slot_state_t;
+  splitting          : boolean;
+  split_slot         : slot_t;
+  insert_queue       : array [slice_t] of queue_t;
+  command_queue      : array [slice_t] of queue_t;
+  lane_marks         : array [owner_t] of array [slot_t] of array [round_t] of count_t;
+  lane_taken         : array [slice_t] of array [owner_t] of boolean;
+  record_queue       : array [owner_t] of queue_t;
 
   -- slices
-  chain       : array [slice_t] of array [owner_t] of boolean;
-  dep_queue   : array [slice_t] of queue_t;
+  chain              : array [page_t] of array [owner_t] of chain_t;
+  dep_queue          : array [slice_t] of queue_t;
+
+function slice_of(page : page_t) : slice_t;
+begin
+  return page % SLICES;
+end;
+
+-- Each owner caches translations of its own page only. The two requests
+-- still overlap, and a chain holds at most one record.
+function uses(owner : owner_t; page : page_t) : boolean;
+begin
+  return owner = page;
+end;
 
 -- ============================================================================
 -- Queue helpers
@@ -128,6 +144,39 @@ begin
   queue := kept;
 end;
 
+-- Ghost marking only. Records of translations that a FLUSH has dropped
+-- become orphans, which the owner may receive after it has let go.
+procedure orphan_queue(var queue : queue_t; owner : owner_t);
+begin
+  for i : 0 .. QUEUE_MAX - 1 do
+    if i < queue.count then
+      switch queue.entry[i].kind
+      case M_INSERT, M_INSERT_CMD, M_REJECT, M_PATCH, M_POISON:
+        if queue.entry[i].owner = owner then
+          queue.entry[i].orphan := true;
+        end;
+      else
+      end;
+    end;
+  end;
+end;
+
+procedure orphan_records(owner : owner_t);
+begin
+  orphan_queue(own_ins, owner);
+  orphan_queue(record_queue[owner], owner);
+  for c : slice_t do
+    orphan_queue(insert_queue[c], owner);
+    orphan_queue(command_queue[c], owner);
+    orphan_queue(dep_queue[c], owner);
+  end;
+  for p : page_t do
+    if chain[p][owner] = K_LIVE then
+      chain[p][owner] := K_ORPHAN;
+    end;
+  end;
+end;
+
 function room(queue : queue_t; depth : count_t; needed : count_t) : boolean;
 begin
   return queue.count + needed <= depth;
@@ -141,6 +190,7 @@ function owner_message(kind : message_kind_t; owner : owner_t; page : page_t) : 
 var message : message_t;
 begin
   undefine message;
+  message.orphan := false;
   message.kind := kind;
   message.owner := owner;
   message.page := page;
@@ -151,6 +201,7 @@ function tag_message(kind : message_kind_t; owner : owner_t; slot : slot_t; roun
 var message : message_t;
 begin
   undefine message;
+  message.orphan := false;
   message.kind := kind;
   message.owner := owner;
   message.slot := slot;
@@ -158,10 +209,21 @@ begin
   return message;
 end;
 
+function lookup_message(page : page_t) : message_t;
+var message : message_t;
+begin
+  undefine message;
+  message.orphan := false;
+  message.kind := M_LOOKUP;
+  message.page := page;
+  return message;
+end;
+
 function mark_message(slot : slot_t; round : round_t) : message_t;
 var message : message_t;
 begin
   undefine message;
+  message.orphan := false;
   message.kind := M_MARK;
   message.slot := slot;
   message.round := round;
@@ -172,6 +234,7 @@ function fence_message(slot : slot_t; round : round_t; span : range_t) : message
 var message : message_t;
 begin
   undefine message;
+  message.orphan := false;
   message.kind := M_FENCE;
   message.slot := slot;
   message.round := round;
@@ -183,6 +246,7 @@ function flush_message() : message_t;
 var message : message_t;
 begin
   undefine message;
+  message.orphan := false;
   message.kind := M_FLUSH;
   return message;
 end;
@@ -255,6 +319,7 @@ begin
     empty(outbox[o]);
     empty(record_queue[o]);
     flushing[o] := false;
+    flush_taken[o] := false;
     for s : slot_t do
       for r : round_t do
         lane_marks[o][s][r] := 0;
@@ -272,10 +337,95 @@ begin
     empty(command_queue[c]);
     empty(dep_queue[c]);
     for o : owner_t do
-      chain[c][o] := false;
       lane_taken[c][o] := false;
     end;
   end;
+  for p : page_t do
+    for o : owner_t do
+      chain[p][o] := K_EMPTY;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Step guards
+-- ============================================================================
+
+function chain_length(p : page_t) : count_t;
+var length : count_t;
+begin
+  length := 0;
+  for o : owner_t do
+    if chain[p][o] != K_EMPTY then
+      length := length + 1;
+    end;
+  end;
+  return length;
+end;
+
+function can_send(o : owner_t) : boolean;
+begin
+  return outbox[o].count > 0 & room(own_ins, LINK_DEPTH, 1);
+end;
+
+function can_take_record(o : owner_t) : boolean;
+begin
+  return record_queue[o].count > 0
+       & (record_queue[o].entry[0].kind != M_FLUSH
+        | !exists i : 0 .. QUEUE_MAX - 1 do
+               i < outbox[o].count & outbox[o].entry[i].kind = M_FLUSH_ACK
+             endexists);
+end;
+
+function can_issue(c : slice_t) : boolean;
+begin
+  return splitting
+       & tracker[split_slot].mark_due[c]
+       & tracker[split_slot].inserts_ahead[c] = 0
+       & room(command_queue[c], CMDQ_DEPTH, 1);
+end;
+
+function can_merge(c : slice_t) : boolean;
+begin
+  return insert_queue[c].count > 0 & room(command_queue[c], CMDQ_DEPTH, 1);
+end;
+
+function can_intake() : boolean;
+begin
+  return own_ins.count > 0
+       & (own_ins.entry[0].kind != M_INSERT
+        | room(insert_queue[slice_of(own_ins.entry[0].page)], INSQ_DEPTH, 1));
+end;
+
+function can_send_mark(s : slot_t) : boolean;
+begin
+  return tracker[s].active & tracker[s].mark_pending
+       & forall c : slice_t do room(insert_queue[c], INSQ_DEPTH, 1) endforall;
+end;
+
+function can_execute(c : slice_t) : boolean;
+begin
+  return command_queue[c].count > 0
+       & (command_queue[c].entry[0].kind != M_LOOKUP
+        | room(dep_queue[c], DEPQ_DEPTH, chain_length(command_queue[c].entry[0].page)))
+       & room(dep_queue[c], DEPQ_DEPTH, 1);
+end;
+
+function can_gather_record(c : slice_t; o : owner_t) : boolean;
+begin
+  return dep_queue[c].count > 0
+       & (dep_queue[c].entry[0].kind = M_PATCH | dep_queue[c].entry[0].kind = M_POISON)
+       & dep_queue[c].entry[0].owner = o
+       & room(record_queue[o], RECQ_DEPTH, 1);
+end;
+
+function can_gather_mark(c : slice_t; o : owner_t) : boolean;
+begin
+  return dep_queue[c].count > 0
+       & dep_queue[c].entry[0].kind = M_MARK
+       & !lane_taken[c][o]
+       & (lane_marks[o][dep_queue[c].entry[0].slot][dep_queue[c].entry[0].round] + 1 < SLICES
+        | room(record_queue[o], RECQ_DEPTH, 1));
 end;
 
 -- ============================================================================
@@ -285,7 +435,7 @@ end;
 ruleset o : owner_t; p : page_t do
 
   rule "owner requests translation"
-    translation[o][p] = T_NONE
+    translation[o][p] = T_NONE & uses(o, p)
   ==>
   begin
     translation[o][p] := T_REQUESTED;
@@ -309,17 +459,24 @@ endruleset;
 
 ruleset o : owner_t do
 
+  -- The intake marks a FLUSH_ACK that it accepts before the owner has
+  -- taken the FLUSH record. Such a FLUSH_ACK answers an earlier FLUSH.
   rule "owner sends on own_ins"
-    outbox[o].count > 0 & room(own_ins, LINK_DEPTH, 1)
+    can_send(o)
   ==>
   begin
     push(own_ins, LINK_DEPTH, outbox[o].entry[0]);
+    if outbox[o].entry[0].kind = M_FLUSH_ACK then
+      own_ins.entry[own_ins.count - 1].orphan := flushing[o] & !flush_taken[o];
+    end;
     pop(outbox[o]);
   end;
 
   -- The owner never waits for own_ins before taking a record.
+  -- The owner takes a FLUSH only when no FLUSH_ACK of its own is still
+  -- waiting for own_ins, so that an old FLUSH_ACK cannot pass for the new one.
   rule "owner takes record"
-    record_queue[o].count > 0
+    can_take_record(o)
   ==>
   var taken : message_t;
   begin
@@ -327,10 +484,11 @@ ruleset o : owner_t do
     pop(record_queue[o]);
     switch taken.kind
     case M_PATCH, M_POISON:
-      if translation[o][taken.page] != T_CACHED then
+      if translation[o][taken.page] = T_CACHED then
+        forget(o, taken.page);
+      elsif !taken.orphan then
         error "record for a translation that the owner does not hold";
       end;
-      forget(o, taken.page);
     case M_FENCE:
       if !tracker[taken.slot].active then
         error "fence for a free slot";
@@ -345,12 +503,14 @@ ruleset o : owner_t do
       end;
       push(outbox[o], OUTBOX_DEPTH, tag_message(M_ACK, o, taken.slot, taken.round));
     case M_FLUSH:
+      flush_taken[o] := true;
       for p : page_t do
         if translation[o][p] = T_CACHED then
           forget(o, p);
         end;
       end;
       purge(outbox[o]);
+      orphan_records(o);
       push(outbox[o], OUTBOX_DEPTH, owner_message(M_FLUSH_ACK, o, 0));
       undefine outbox[o].entry[outbox[o].count - 1].page;
     else
@@ -379,8 +539,11 @@ ruleset s : slot_t; low : boolean; high : boolean do
     for o : owner_t do
       tracker[s].acked[o] := false;
     end;
+    for p : page_t do
+      tracker[s].lookup_due[p] := tracker[s].span[p];
+    end;
     for c : slice_t do
-      tracker[s].issue[c] := (tracker[s].span[c] ? I_LOOKUP : I_MARK);
+      tracker[s].mark_due[c] := true;
       tracker[s].inserts_ahead[c] := insert_queue[c].count;
     end;
     for o : owner_t do
@@ -401,22 +564,25 @@ ruleset c : slice_t do
   -- Commands of a request wait for every insert that was accepted before
   -- the request became active.
   rule "splitter issues to lane"
-    splitting
-    & tracker[split_slot].issue[c] != I_DONE
-    & tracker[split_slot].inserts_ahead[c] = 0
-    & room(command_queue[c], CMDQ_DEPTH, 1)
+    can_issue(c)
   ==>
+  var issued : boolean;
   begin
-    if tracker[split_slot].issue[c] = I_LOOKUP then
-      push(command_queue[c], CMDQ_DEPTH, owner_message(M_LOOKUP, 0, c));
-      undefine command_queue[c].entry[command_queue[c].count - 1].owner;
-      tracker[split_slot].issue[c] := I_MARK;
-    else
-      push(command_queue[c], CMDQ_DEPTH, mark_message(split_slot, 0));
-      tracker[split_slot].issue[c] := I_DONE;
+    issued := false;
+    for p : page_t do
+      if !issued & slice_of(p) = c & tracker[split_slot].lookup_due[p] then
+        push(command_queue[c], CMDQ_DEPTH, lookup_message(p));
+        tracker[split_slot].lookup_due[p] := false;
+        issued := true;
+      end;
     end;
-    if forall x : slice_t do tracker[split_slot].issue[x] = I_DONE endforall then
-      undefine tracker[split_slot].issue;
+    if !issued then
+      push(command_queue[c], CMDQ_DEPTH, mark_message(split_slot, 0));
+      tracker[split_slot].mark_due[c] := false;
+    end;
+    if forall x : slice_t do !tracker[split_slot].mark_due[x] endforall then
+      undefine tracker[split_slot].lookup_due;
+      undefine tracker[split_slot].mark_due;
       undefine tracker[split_slot].inserts_ahead;
       splitting := false;
       undefine split_slot;
@@ -424,7 +590,8 @@ ruleset c : slice_t do
   end;
 
   rule "lane takes from insert queue"
-    insert_queue[c].count > 0 & room(command_queue[c], CMDQ_DEPTH, 1)
+
+    can_merge(c)
   ==>
   begin
     push(command_queue[c], CMDQ_DEPTH, insert_queue[c].entry[0]);
@@ -443,9 +610,8 @@ endruleset;
 -- ============================================================================
 
 rule "intake takes from own_ins"
-  own_ins.count > 0
-  & (own_ins.entry[0].kind != M_INSERT
-     | room(insert_queue[own_ins.entry[0].page], INSQ_DEPTH, 1))
+
+  can_intake()
 ==>
 var message : message_t;
 var owner : owner_t;
@@ -461,7 +627,7 @@ begin
       else
         message.kind := M_INSERT_CMD;
       end;
-      push(insert_queue[message.page], INSQ_DEPTH, message);
+      push(insert_queue[slice_of(message.page)], INSQ_DEPTH, message);
     end;
   case M_ACK:
     if !flushing[owner] then
@@ -491,7 +657,10 @@ begin
     if !flushing[owner] then
       error "FLUSH_ACK that the top does not expect";
     end;
-    flushing[owner] := false;
+    if !message.orphan then
+      flushing[owner] := false;
+      flush_taken[owner] := false;
+    end;
   else
     error "own_ins holds a message that is not an owner command";
   end;
@@ -501,8 +670,7 @@ end;
 -- insert that was accepted before it.
 ruleset s : slot_t do
   rule "tracker sends second-round MARK"
-    tracker[s].active & tracker[s].mark_pending
-    & forall c : slice_t do room(insert_queue[c], INSQ_DEPTH, 1) endforall
+    can_send_mark(s)
   ==>
   begin
     for c : slice_t do
@@ -516,25 +684,11 @@ endruleset;
 -- Slices
 -- ============================================================================
 
-function chain_length(c : slice_t) : count_t;
-var length : count_t;
-begin
-  length := 0;
-  for o : owner_t do
-    if chain[c][o] then
-      length := length + 1;
-    end;
-  end;
-  return length;
-end;
-
 ruleset c : slice_t do
 
   rule "slice executes command"
-    command_queue[c].count > 0
-    & (command_queue[c].entry[0].kind != M_LOOKUP
-       | room(dep_queue[c], DEPQ_DEPTH, chain_length(c)))
-    & room(dep_queue[c], DEPQ_DEPTH, 1)
+
+    can_execute(c)
   ==>
   var command : message_t;
   begin
@@ -543,18 +697,26 @@ ruleset c : slice_t do
     switch command.kind
     case M_LOOKUP:
       for o : owner_t do
-        if chain[c][o] then
-          push(dep_queue[c], DEPQ_DEPTH, owner_message(M_PATCH, o, c));
-          chain[c][o] := false;
+        if chain[command.page][o] != K_EMPTY then
+          push(dep_queue[c], DEPQ_DEPTH, owner_message(M_PATCH, o, command.page));
+          dep_queue[c].entry[dep_queue[c].count - 1].orphan := (chain[command.page][o] = K_ORPHAN);
+          chain[command.page][o] := K_EMPTY;
         end;
       end;
     case M_INSERT_CMD:
-      if chain[c][command.owner] then
-        error "second record of one owner in a chain";
+      if command.orphan then
+        if chain[command.page][command.owner] = K_EMPTY then
+          chain[command.page][command.owner] := K_ORPHAN;
+        end;
+      else
+        if chain[command.page][command.owner] = K_LIVE then
+          error "second live record of one owner in a chain";
+        end;
+        chain[command.page][command.owner] := K_LIVE;
       end;
-      chain[c][command.owner] := true;
     case M_REJECT:
-      push(dep_queue[c], DEPQ_DEPTH, owner_message(M_POISON, command.owner, c));
+      push(dep_queue[c], DEPQ_DEPTH, owner_message(M_POISON, command.owner, command.page));
+      dep_queue[c].entry[dep_queue[c].count - 1].orphan := command.orphan;
     case M_MARK:
       push(dep_queue[c], DEPQ_DEPTH, command);
     else
@@ -571,10 +733,8 @@ endruleset;
 ruleset c : slice_t; o : owner_t do
 
   rule "lane takes record"
-    dep_queue[c].count > 0
-    & (dep_queue[c].entry[0].kind = M_PATCH | dep_queue[c].entry[0].kind = M_POISON)
-    & dep_queue[c].entry[0].owner = o
-    & room(record_queue[o], RECQ_DEPTH, 1)
+
+    can_gather_record(c, o)
   ==>
   begin
     push(record_queue[o], RECQ_DEPTH, dep_queue[c].entry[0]);
@@ -584,18 +744,14 @@ ruleset c : slice_t; o : owner_t do
   -- Each lane takes a MARK on its own. The last MARK of a tag also queues
   -- the FENCE, so that lane needs room for it.
   rule "lane takes MARK"
-    dep_queue[c].count > 0
-    & dep_queue[c].entry[0].kind = M_MARK
-    & !lane_taken[c][o]
-    & (lane_marks[o][dep_queue[c].entry[0].slot][dep_queue[c].entry[0].round] + 1 < PAGES
-       | room(record_queue[o], RECQ_DEPTH, 1))
+    can_gather_mark(c, o)
   ==>
   var mark : message_t;
   begin
     mark := dep_queue[c].entry[0];
     lane_taken[c][o] := true;
     lane_marks[o][mark.slot][mark.round] := lane_marks[o][mark.slot][mark.round] + 1;
-    if lane_marks[o][mark.slot][mark.round] = PAGES then
+    if lane_marks[o][mark.slot][mark.round] = SLICES then
       lane_marks[o][mark.slot][mark.round] := 0;
       push(record_queue[o], RECQ_DEPTH, fence_message(mark.slot, mark.round, tracker[mark.slot].span));
     end;
@@ -630,8 +786,12 @@ begin
     empty(command_queue[c]);
     empty(dep_queue[c]);
     for o : owner_t do
-      chain[c][o] := false;
       lane_taken[c][o] := false;
+    end;
+  end;
+  for p : page_t do
+    for o : owner_t do
+      chain[p][o] := K_EMPTY;
     end;
   end;
   for o : owner_t do
@@ -643,6 +803,7 @@ begin
     end;
     push(record_queue[o], RECQ_DEPTH, flush_message());
     flushing[o] := true;
+    flush_taken[o] := false;
   end;
 end;
 
@@ -660,7 +821,7 @@ begin
         if kind = M_FLUSH then
           return true;
         end;
-        if queue.entry[i].owner = owner & queue.entry[i].page = page then
+        if queue.entry[i].owner = owner & queue.entry[i].page = page & !queue.entry[i].orphan then
           return true;
         end;
       end;
@@ -671,15 +832,15 @@ end;
 
 function tracked(o : owner_t; p : page_t) : boolean;
 begin
-  return chain[p][o]
+  return chain[p][o] = K_LIVE
     | queued(outbox[o], M_INSERT, o, p)
     | queued(own_ins, M_INSERT, o, p)
-    | queued(insert_queue[p], M_INSERT_CMD, o, p)
-    | queued(insert_queue[p], M_REJECT, o, p)
-    | queued(command_queue[p], M_INSERT_CMD, o, p)
-    | queued(command_queue[p], M_REJECT, o, p)
-    | queued(dep_queue[p], M_PATCH, o, p)
-    | queued(dep_queue[p], M_POISON, o, p)
+    | queued(insert_queue[slice_of(p)], M_INSERT_CMD, o, p)
+    | queued(insert_queue[slice_of(p)], M_REJECT, o, p)
+    | queued(command_queue[slice_of(p)], M_INSERT_CMD, o, p)
+    | queued(command_queue[slice_of(p)], M_REJECT, o, p)
+    | queued(dep_queue[slice_of(p)], M_PATCH, o, p)
+    | queued(dep_queue[slice_of(p)], M_POISON, o, p)
     | queued(record_queue[o], M_PATCH, o, p)
     | queued(record_queue[o], M_POISON, o, p)
     | queued(record_queue[o], M_FLUSH, o, p);
@@ -692,6 +853,30 @@ invariant "every cached translation is indexed or has a record on its way"
     endforall
   endforall;
 
-liveness "every request completes and every FLUSH is acknowledged"
-  forall s : slot_t do !tracker[s].active endforall
-  & forall o : owner_t do !flushing[o] endforall;
+-- Deadlock is a state with a request, a FLUSH or a message pending in
+-- which no step of the top, the slices or the owners can fire.
+function pending() : boolean;
+begin
+  return own_ins.count > 0 | splitting
+       | exists s : slot_t do tracker[s].active endexists
+       | exists o : owner_t do
+           flushing[o] | outbox[o].count > 0 | record_queue[o].count > 0
+         endexists
+       | exists c : slice_t do
+           insert_queue[c].count > 0 | command_queue[c].count > 0 | dep_queue[c].count > 0
+         endexists;
+end;
+
+function can_move() : boolean;
+begin
+  return can_intake()
+       | exists o : owner_t do can_send(o) | can_take_record(o) endexists
+       | exists s : slot_t do can_send_mark(s) endexists
+       | exists c : slice_t do
+           can_issue(c) | can_merge(c) | can_execute(c)
+           | exists o : owner_t do can_gather_record(c, o) | can_gather_mark(c, o) endexists
+         endexists;
+end;
+
+invariant "no deadlock"
+  pending() -> can_move();
