@@ -463,14 +463,15 @@ cycles but never reorder it.
 A slice accepts one LOOKUP per cycle on an index without hits, and one INSERT
 every two cycles. A WALK with no matching entry takes exactly 256 cycles of
 the pipeline, one for each set, with no cycle of its own at its start or
-end, and each match adds at least one. A LOOKUP accepted right after such a
+end, and each set with a match adds one. A LOOKUP accepted right after such a
 WALK therefore gives its result 257 cycles after the LOOKUP accepted right
 before it. The figures of section 13 hold these rates, and lookup_cycles and
 walk_cycles have no margin.
 
 cmd_ready is low for at least 128 and at most 132 cycles after the first
-cycle with rst_core_n high, while the index is cleared, and during error
-recovery (section 11). It can also fall for a cycle or more
+cycle with rst_core_n high, while the index is cleared, during error
+recovery (section 11), and while a WALK is in progress, from the cycle after
+it is accepted until its last set can enter the pipeline. It can also fall for a cycle or more
 when the pipeline waits for a macro or for room in the hit buffer.
 
 8.4 Dependent records
@@ -605,6 +606,9 @@ the input buffer wait and are executed normally after the recovery. The slice
 waits until every hit entry, poison, MARK and FLUSH ahead has left on dep\_,
 and then clears its index and free list as after reset (128 cycles) before it
 accepts commands again.
+
+An uncorrectable index word that forwarding replaces is neither counted nor
+recovered, since the command uses the younger word.
 
 An uncorrectable record, or a chain error, is found by the walker. The walker
 then sends nothing more of that chain, the FLUSH is placed after every entry

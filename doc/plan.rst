@@ -70,7 +70,11 @@ P5    N+4 to N+5     result register, index write for a hit, an insert or a scru
 Each index write is kept for the three cycles after P4 and is forwarded to a
 younger command of the same set at its P4, so commands of one set never wait
 for each other. A P5 write owns its macro in that cycle, and P1 waits only
-when its read needs that macro.
+when its read needs that macro. The two banks of a way share one address net
+and one write-data net, so a write holds the address of both banks of its
+way, and since every read needs both ways, every index write holds P1 for
+one cycle. A miss therefore costs one cycle of the port, and a hit or an
+INSERT two.
 
 2.2 Rates
 ---------
