@@ -324,7 +324,12 @@ Bit  Name          Set by
 =============
 
 The slice has one in-order command port, so that the commands of one slice
-never pass each other. Every output is driven from a register. Table 10 lists
+never pass each other. Every output is driven from a register, and no path
+runs from an input to an output without one. rst_core_n is the top's
+synchronized reset and is used synchronously, so the slice's valid and ready
+outputs are low from the first rising edge at which rst_core_n is sampled
+low. The top gates its own side of every slice port with the same reset, so
+no transfer takes place in the cycle before. Table 10 lists
 the ports.
 
 Table 10. Ports of rmap_slice.
@@ -453,7 +458,8 @@ Each slice has two ways of 256 sets and 512 records.
 
 A LOOKUP or INSERT accepted at a rising edge gives its result in the cycle
 that starts five edges later, a latency of 6 cycles counted from the cycle of
-acceptance to the cycle of res_valid. The bound is 7. The bound holds for
+acceptance to the cycle of res_valid, when no index write holds its read.
+The bound, and the only figure that is required, is 7. The bound holds for
 every uncontended LOOKUP: one accepted when none of the four commands accepted
 before it was a hit, an INSERT, an INSERT_REJECT, a WALK or a command that
 met a SEC-DED error, no WALK was in progress, and fewer than four hit
@@ -601,8 +607,9 @@ of the commands ahead of the one that met the error. Every LOOKUP, INSERT,
 INSERT_REJECT and WALK that has entered the pipeline from that one on
 finishes as a miss with status ERROR (an INSERT stores nothing and an
 INSERT_REJECT returns no POISON record, since the FLUSH covers both). A MARK
-in the pipeline is kept and leaves after the FLUSH. Commands still waiting in
-the input buffer wait and are executed normally after the recovery. The slice
+is kept and leaves after the FLUSH. The same holds for every command that
+was accepted before cmd_ready fell and still waits in the input buffer, so
+every command accepted after the failing one ends in one of these two ways. The slice
 waits until every hit entry, poison, MARK and FLUSH ahead has left on dep\_,
 and then clears its index and free list as after reset (128 cycles) before it
 accepts commands again.
@@ -613,7 +620,7 @@ recovered, since the command uses the younger word.
 An uncorrectable record, or a chain error, is found by the walker. The walker
 then sends nothing more of that chain, the FLUSH is placed after every entry
 already in the hit buffer and the hazard table, and the commands in the
-pipeline at that time finish as above. In both cases every MARK accepted
+pipeline or the input buffer at that time finish as above. In both cases every MARK accepted
 after the failing command, or after the walker met the error, leaves after
 the FLUSH. A WALK that meets an uncorrectable entry gives res_hit 0 and
 status ERROR, after the chains of the entries that it matched in earlier
