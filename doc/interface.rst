@@ -191,7 +191,7 @@ Table 5. Owner record fields.
 Kind   Bits       Field
 ====== ========== =================================================================
 all    1:0        kind: 0 PATCH, 1 POISON, 2 FENCE, 3 FLUSH
-PATCH  5:2        tag of the request that found the record
+PATCH  5:2        tag of the request that found the record (round 0)
 PATCH  21:6       structure index
 PATCH  33:22      field offset
 PATCH  69:34      page
@@ -245,7 +245,8 @@ cycle a FLUSH enters the owner's lane, and each FLUSH_ACK answers one of
 them. A FLUSH_ACK is expected only for a FLUSH that the owner has already
 taken on own\ *k*\ _rec; an earlier one is unexpected. From a core reset until
 an owner's FLUSH_ACK, every ACK of that owner is dropped and counted in
-DROPPED, since it can only answer a FENCE from before the reset.
+DROPPED without setting IRQ_STATUS.UNEXPECTED, since it can only answer a
+FENCE from before the reset.
 
 6 Register port
 ===============
@@ -268,8 +269,9 @@ register for a read, exactly once per request.
 -------------
 
 Registers are 32 bits wide, one to each address. Table 7 lists them.
-Unlisted addresses read zero and ignore writes. Counters saturate at
-0xFFFFFFFF and are cleared by a write of any value.
+Unlisted addresses and unlisted bits read zero and ignore writes. Counters
+(access RO/WC) saturate at 0xFFFFFFFF, are not changed by a read, and are
+cleared by a write of any value.
 
 Table 7. Registers.
 
@@ -280,13 +282,13 @@ Address Name          Access Reset       Description
 0x01    STATUS        RO     --          see Table 8
 0x02    IRQ_STATUS    W1C    0           see Table 9; a write of one clears the bit
 0x03    IRQ_MASK      RW     0           bit k enables IRQ_STATUS bit k onto reg_irq
-0x04    CORRECTED     RC     0           corrected SEC-DED events, all slices
-0x05    UNCORRECTABLE RC     0           uncorrectable SEC-DED events and chain errors
+0x04    CORRECTED     RO/WC  0           corrected SEC-DED events, all slices
+0x05    UNCORRECTABLE RO/WC  0           uncorrectable SEC-DED events and chain errors
 0x06    ERR_LOG       RO     0           [1:0] slice of the last uncorrectable event,
                                          [31] an event was logged; a write clears it
-0x07    COMPLETIONS   RC     0           Invalidate Completions sent
-0x08    REJECTS       RC     0           INSERTs sent as INSERT_REJECT
-0x09    DROPPED       RC     0           owner commands dropped (section 5.2)
+0x07    COMPLETIONS   RO/WC  0           Invalidate Completions sent
+0x08    REJECTS       RO/WC  0           INSERTs sent as INSERT_REJECT
+0x09    DROPPED       RO/WC  0           owner commands dropped (section 5.2)
 0x0A    ERR_INJECT    RW     0           [1:0] mode, [2] target, [7:4] slice mask
                                          (section 11.3)
 ======= ============= ====== =========== ==================================================
