@@ -681,7 +681,9 @@ shows IRQ_STATUS AND IRQ_MASK again two clk_reg edges after release.
 12.3 Both resets
 ----------------
 
-Both resets together clear both sides. No access is performed.
+Both resets together clear both sides. An access in flight is performed once
+or not at all, on the registers' values before or after their reset, and is
+not acknowledged.
 
 13 Figures
 ==========
