@@ -141,7 +141,8 @@ payload 0         global invalidate
 A beat with pcie_req_last high that is not preceded by a header beat, and a
 header beat followed by another header beat, are malformed. The malformed
 beat is discarded, the earlier header too in the second case, and
-IRQ_STATUS.MALFORMED is set. A discarded request gets no completion.
+IRQ_STATUS.MALFORMED is set. After two headers the payload that follows has
+no header either, and is discarded too. A discarded request gets no completion.
 
 The range of a request follows the PCIe rule for the S bit. With S low the
 range is the single page at address bits 47 to 12. With S high, let n be the
@@ -242,8 +243,8 @@ IRQ_STATUS.UNEXPECTED. An INSERT of an owner that has an unanswered FLUSH is
 never stored. It is sent as INSERT_REJECT and returns as a POISON record
 (section 9.3). The top counts the unanswered FLUSHes of each owner from the
 cycle a FLUSH enters the owner's lane, and each FLUSH_ACK answers one of
-them. A FLUSH_ACK is expected only for a FLUSH that the owner has already
-taken on own\ *k*\ _rec; an earlier one is unexpected. From a core reset until
+them. A FLUSH_ACK is expected only for a FLUSH that the owner took on
+own\ *k*\ _rec at an earlier edge; an earlier one is unexpected. From a core reset until
 an owner's FLUSH_ACK, every ACK of that owner is dropped and counted in
 DROPPED without setting IRQ_STATUS.UNEXPECTED, since it can only answer a
 FENCE from before the reset.
@@ -271,7 +272,9 @@ register for a read, exactly once per request.
 Registers are 32 bits wide, one to each address. Table 7 lists them.
 Unlisted addresses and unlisted bits read zero and ignore writes. Counters
 (access RO/WC) saturate at 0xFFFFFFFF, are not changed by a read, and are
-cleared by a write of any value.
+cleared by a write of any value. Events reach the counters three cycles
+after they are seen at the ports, and those that reach a counter in the
+cycle of a clearing write are not counted.
 
 Table 7. Registers.
 
@@ -302,7 +305,8 @@ Bits    Meaning
 ======= ==================================================
 0       initialisation after a core reset has not finished (some slice
         has not yet raised cmd_ready)
-1       an owner has an unanswered FLUSH
+1       an owner has an unanswered FLUSH, from the first cycle after a
+        core reset on
 2       the request buffer is empty
 15:8    tracker slots in use, one bit a slot
 18:16   owners with an unanswered FLUSH, one bit an owner
@@ -505,8 +509,11 @@ Accepted requests wait in a 64-entry request buffer in arrival order.
 pcie_req_ready is low while the buffer is full, during reset and
 initialisation, and until every owner has answered the FLUSH that follows a
 core reset. The splitter takes the oldest request when one of the eight
-tracker slots is free, and the request is active from that cycle until its
-completion is accepted. A range of at most 1024 pages without the global bit
+tracker slots is free, and the request is active from that cycle up to and
+including the cycle in which its completion is accepted. The 64 places of
+the buffer hold requests that the splitter has not yet taken, so with no
+completion leaving, 72 requests are accepted before pcie_req_ready stays
+low. A range of at most 1024 pages without the global bit
 is sent as page LOOKUPs, one aligned group of four pages per cycle, one
 LOOKUP to each slice that a page of the group belongs to. A larger range, or
 any global request, is sent as one WALK to every slice with the range as base
