@@ -1,0 +1,996 @@
+// =============================================================================
+// rmap_top_ref.sv
+// Reference model of rmap_top at its ports
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+package rmap_top_ref_pkg;
+
+  // ===========================================================================
+  // Codes and sizes
+  // ===========================================================================
+
+  localparam int REC_PATCH  = 0;
+  localparam int REC_POISON = 1;
+  localparam int REC_FENCE  = 2;
+  localparam int REC_FLUSH  = 3;
+
+  localparam int CMD_INSERT    = 0;
+  localparam int CMD_ACK       = 1;
+  localparam int CMD_FLUSH_ACK = 2;
+
+  localparam int ADDR_ID            = 'h00;
+  localparam int ADDR_STATUS        = 'h01;
+  localparam int ADDR_IRQ_STATUS    = 'h02;
+  localparam int ADDR_IRQ_MASK      = 'h03;
+  localparam int ADDR_CORRECTED     = 'h04;
+  localparam int ADDR_UNCORRECTABLE = 'h05;
+  localparam int ADDR_ERR_LOG       = 'h06;
+  localparam int ADDR_COMPLETIONS   = 'h07;
+  localparam int ADDR_REJECTS       = 'h08;
+  localparam int ADDR_DROPPED       = 'h09;
+  localparam int ADDR_ERR_INJECT    = 'h0A;
+
+  localparam bit [31:0] ID_VALUE = 32'h524D_0100;
+
+  localparam int IRQ_CORRECTED     = 0;
+  localparam int IRQ_UNCORRECTABLE = 1;
+  localparam int IRQ_MALFORMED     = 2;
+  localparam int IRQ_UNEXPECTED    = 3;
+
+  localparam int SLOTS   = 8;
+  localparam int OWNERS  = 3;
+  localparam int SLICES  = 4;
+  localparam int RECORDS = 512;
+  localparam int WAYS    = 2;
+
+  // ===========================================================================
+  // Types
+  // ===========================================================================
+
+  typedef struct packed {
+    bit [35:0] base;
+    int        log2;
+    bit [19:0] pasid;
+    bit        global;
+  } range_t;
+
+  typedef struct packed {
+    int        id;
+    bit [15:0] requester;
+    bit [15:0] device;
+    bit [4:0]  itag;
+    range_t    range;
+    longint    accepted;
+    int        slot;
+    bit [2:0]  fence0;
+    bit [2:0]  fence1;
+    bit [2:0]  ack0;
+    bit [2:0]  ack1;
+    longint    last_ack0;
+    bit        cpl_seen;
+    bit        done;
+    longint    done_cycle;
+  } request_t;
+
+  typedef struct packed {
+    int        seq;
+    int        owner;
+    bit        kind;
+    bit [15:0] structure;
+    bit [11:0] field;
+    bit [35:0] page;
+    bit [19:0] pasid;
+    int        slice;
+    int        set;
+    longint    accepted;
+    bit        must_reject;
+    bit        maybe_reject;
+    bit        must_full;
+    bit        maybe_full;
+    bit        maybe_lost;
+  } dependent_t;
+
+  typedef struct packed {
+    int         slot;
+    int         lane;
+    dependent_t dep;
+  } found_t;
+
+  // ===========================================================================
+  // Address and hash rules
+  // ===========================================================================
+
+  function automatic int slice_of(bit [35:0] page, bit [19:0] pasid);
+    bit [25:0] tag;
+    bit [1:0]  slice;
+    tag   = page[35:10];
+    slice = page[1:0];
+    for (int i = 0; i < 13; i++) slice ^= tag[2*i +: 2];
+    for (int i = 0; i < 10; i++) slice ^= pasid[2*i +: 2];
+    return int'(slice);
+  endfunction
+
+  function automatic int set_of(bit [35:0] page, bit [19:0] pasid);
+    bit [25:0] tag;
+    bit [7:0]  set;
+    tag = page[35:10];
+    set = page[9:2] ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ {6'b0, tag[25:24]}
+        ^ pasid[7:0] ^ pasid[15:8] ^ {4'b0, pasid[19:16]};
+    return int'(set);
+  endfunction
+
+  function automatic bit covers(range_t range, bit [35:0] page, bit [19:0] pasid);
+    bit [35:0] diff;
+    if (!range.global && pasid != range.pasid) return 0;
+    if (range.log2 >= 36) return 1;
+    diff = page ^ range.base;
+    return (diff >> range.log2) == 36'd0;
+  endfunction
+
+  function automatic range_t request_range(bit [127:0] header, bit [127:0] payload);
+    range_t    range;
+    bit [35:0] page;
+    int        ones;
+    page = payload[47:12];
+    ones = 0;
+    if (payload[11]) begin
+      while (ones < 36 && payload[12 + ones]) ones++;
+      range.log2 = (ones + 1 > 36) ? 36 : ones + 1;
+    end else begin
+      range.log2 = 0;
+    end
+    range.base   = (range.log2 >= 36) ? 36'd0 : ((page >> range.log2) << range.log2);
+    range.pasid  = header[84] ? header[83:64] : 20'd0;
+    range.global = payload[0];
+    return range;
+  endfunction
+
+  function automatic string range_text(range_t range);
+    return $sformatf("base %09h log2 %0d pasid %05h global %0d",
+                     range.base, range.log2, range.pasid, range.global);
+  endfunction
+
+  function automatic bit [79:0] fence_fields(range_t range);
+    bit [79:0] data;
+    data        = '0;
+    data[41:6]  = range.base;
+    data[61:42] = range.pasid;
+    data[62]    = range.global;
+    data[68:63] = 6'(range.log2);
+    return data;
+  endfunction
+
+  // ===========================================================================
+  // Block model
+  // ===========================================================================
+
+  class rmap_ref;
+
+    // -------------------------------------------------------------------------
+    // State
+    // -------------------------------------------------------------------------
+
+    longint     cycle;
+    int         errors;
+    int         error_limit;
+    real        period_ns;
+
+    request_t   requests[$];
+    int         open_ids[$];
+    int         pending[$];
+    int         slot_req[SLOTS];
+    bit [2:0]   lane_fence0[SLOTS];
+    bit [2:0]   lane_fence1[SLOTS];
+    found_t     deferred[$];
+
+    dependent_t deps[$];
+    int         next_seq;
+    int         last_done;
+    longint     last_done_cycle;
+
+    // chain order, per lane and slice
+    bit         chain_valid[OWNERS][SLICES];
+    int         chain_tag[OWNERS][SLICES];
+    bit [35:0]  chain_page[OWNERS][SLICES];
+    bit [19:0]  chain_pasid[OWNERS][SLICES];
+    int         chain_seq[OWNERS][SLICES];
+    bit         chain_skip[OWNERS][SLICES];
+
+    // flush state, per owner
+    int         flush_expected[OWNERS];
+    int         flush_taken[OWNERS];
+    bit         reset_flush[OWNERS];
+    int         error_slice;
+    bit         error_armed;
+
+    // request intake
+    bit         have_header;
+    bit [127:0] header;
+
+    // registers
+    bit [3:0]   irq_def;
+    bit [3:0]   irq_maybe;
+    bit [3:0]   irq_mask;
+    bit [7:0]   err_inject;
+    longint     count_lo[16];
+    longint     count_hi[16];
+    bit [31:0]  err_log;
+    bit         err_log_maybe;
+    bit [31:0]  err_log_next;
+    longint     irq_changed;
+    bit         irq_unsure;
+    bit         trace_on;
+    bit [35:0]  trace_page;
+
+    // statistics
+    int         found_records;
+    int         poison_records;
+    int         fences;
+    int         flushes;
+    int         completions_total;
+
+    function new();
+      error_limit = 20;
+      period_ns   = 1.111;
+      errors      = 0;
+      cycle       = 0;
+      core_reset();
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= error_limit)
+        $display("BENCH FAIL at %0.1f ns (cycle %0d): %s", real'(cycle) * period_ns, cycle, text);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Core reset
+    // -------------------------------------------------------------------------
+
+    function void core_reset();
+      requests.delete();
+      open_ids.delete();
+      pending.delete();
+      deferred.delete();
+      deps.delete();
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_req[s]    = -1;
+        lane_fence0[s] = '0;
+        lane_fence1[s] = '0;
+      end
+      for (int k = 0; k < OWNERS; k++) begin
+        flush_expected[k] = 1;
+        flush_taken[k]    = 0;
+        reset_flush[k]    = 1;
+        for (int j = 0; j < SLICES; j++) chain_valid[k][j] = 0;
+      end
+      error_armed   = 0;
+      error_slice   = -1;
+      last_done       = -1;
+      last_done_cycle = -1;
+      have_header   = 0;
+      irq_def       = '0;
+      irq_maybe     = '0;
+      irq_mask      = '0;
+      err_inject    = '0;
+      err_log       = '0;
+      err_log_maybe = 0;
+      err_log_next  = '0;
+      irq_changed   = cycle;
+      for (int a = 0; a < 16; a++) begin
+        count_lo[a] = 0;
+        count_hi[a] = 0;
+      end
+    endfunction
+
+    function bit flush_pending();
+      for (int k = 0; k < OWNERS; k++) if (reset_flush[k]) return 1;
+      return 0;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Counters and interrupt bits
+    // -------------------------------------------------------------------------
+
+    function void count(int addr, int lo, int hi);
+      count_lo[addr] += lo;
+      count_hi[addr] += hi;
+    endfunction
+
+    function void set_irq(int bit_number, bit certain);
+      bit [3:0] previous;
+      previous = irq_def;
+      if (certain) irq_def[bit_number] = 1;
+      else         irq_maybe[bit_number] = 1;
+      if (irq_def != previous || !certain) irq_changed = cycle;
+    endfunction
+
+    // 0 low, 1 high, 2 either
+    function int irq_expect();
+      if (irq_unsure) return 2;
+      if ((irq_def & irq_mask) != 0) return 1;
+      if (((irq_def | irq_maybe) & irq_mask) == 0) return 0;
+      return 2;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Requests
+    // -------------------------------------------------------------------------
+
+    function void on_beat(bit [127:0] data, bit last);
+      request_t request;
+      if (!last) begin
+        if (have_header) begin
+          have_header = 0;
+          set_irq(IRQ_MALFORMED, 1);
+          return;
+        end
+        have_header = 1;
+        header      = data;
+        return;
+      end
+      if (!have_header) begin
+        set_irq(IRQ_MALFORMED, 1);
+        return;
+      end
+      have_header        = 0;
+      request            = '{default: 0};
+      request.id         = requests.size();
+      request.requester  = header[15:0];
+      request.device     = header[31:16];
+      request.itag       = header[36:32];
+      request.range      = request_range(header, data);
+      request.accepted   = cycle;
+      request.slot       = -1;
+      request.last_ack0  = -1;
+      request.done_cycle = -1;
+      requests.push_back(request);
+      open_ids.push_back(request.id);
+      pending.push_back(request.id);
+      if (trace_on && covers(request.range, trace_page, 20'd0) || trace_on && request.range.log2 > 20)
+        $display("trace cycle %0d: request %0d accepted, %s", cycle, request.id, range_text(request.range));
+    endfunction
+
+    function int open_requests();
+      return open_ids.size();
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Dependents
+    // -------------------------------------------------------------------------
+
+    function bit open_cover(dependent_t dep);
+      foreach (open_ids[i])
+        if (covers(requests[open_ids[i]].range, dep.page, dep.pasid)) return 1;
+      return 0;
+    endfunction
+
+    function bit possibly_stored(dependent_t dep);
+      return !dep.must_reject && !dep.must_full;
+    endfunction
+
+    function bit surely_stored(dependent_t dep);
+      return !dep.must_reject && !dep.maybe_reject && !dep.must_full && !dep.maybe_full
+          && !dep.maybe_lost;
+    endfunction
+
+    function void on_insert(bit [95:0] data);
+      dependent_t dep;
+      int         owner;
+      bit         own_possible;
+      bit         own_certain;
+      bit         possible_entries[bit [55:0]];
+      bit         certain_entries[bit [55:0]];
+      bit [55:0]  key;
+      int         possible_records;
+      int         certain_records;
+      int         index;
+    bit        certain;
+    bit [55:0] other;
+
+      owner = int'(data[3:2]);
+
+      dep            = '{default: 0};
+      dep.seq        = next_seq++;
+      dep.owner      = owner;
+      dep.kind       = data[4];
+      dep.structure  = data[20:5];
+      dep.field      = data[32:21];
+      dep.pasid      = data[52:33];
+      dep.page       = data[88:53];
+      dep.slice      = slice_of(dep.page, dep.pasid);
+      dep.set        = set_of(dep.page, dep.pasid);
+      dep.accepted   = cycle;
+
+      if (error_armed && dep.slice == error_slice) dep.maybe_lost = 1;
+
+      // an owner with an unanswered FLUSH has its INSERTs returned
+      if (reset_flush[owner] || flush_taken[owner] > 0) dep.must_reject = 1;
+      else if (flush_expected[owner] > 0)              dep.maybe_reject = 1;
+
+      // active request check, including one whose completion leaves this cycle
+      foreach (open_ids[n]) begin
+        index = open_ids[n];
+        if (requests[index].accepted >= cycle) continue;
+        if (!covers(requests[index].range, dep.page, dep.pasid)) continue;
+        if (requests[index].slot >= 0) dep.must_reject = 1;
+        else                           dep.maybe_reject = 1;
+      end
+      if (last_done_cycle == cycle && covers(requests[last_done].range, dep.page, dep.pasid))
+        dep.maybe_reject = 1;
+      if (dep.must_reject) dep.maybe_reject = 0;
+
+      // room in the set and the record pool
+      if (!dep.must_reject) begin
+        key              = {dep.page, dep.pasid};
+        own_possible     = 0;
+        own_certain      = 0;
+        possible_records = 0;
+        certain_records  = 0;
+        foreach (deps[i]) begin
+          if (deps[i].slice != dep.slice) continue;
+          if (!possibly_stored(deps[i])) continue;
+          certain = surely_stored(deps[i]) && !open_cover(deps[i]);
+          possible_records++;
+          if (certain) certain_records++;
+          if (deps[i].set != dep.set) continue;
+          other = {deps[i].page, deps[i].pasid};
+          if (other == key) begin
+            own_possible = 1;
+            if (certain) own_certain = 1;
+            continue;
+          end
+          possible_entries[other] = 1;
+          if (certain) certain_entries[other] = 1;
+        end
+        if (!own_certain) begin
+          if (certain_entries.num() >= WAYS && !own_possible) dep.must_full = 1;
+          else if (possible_entries.num() >= WAYS)           dep.maybe_full = 1;
+        end
+        if (certain_records >= RECORDS)       dep.must_full = 1;
+        else if (possible_records >= RECORDS) dep.maybe_full = 1;
+        if (dep.must_full) dep.maybe_full = 0;
+      end
+
+      if (trace_on && dep.page == trace_page)
+        $display("trace cycle %0d: INSERT %s reject %0d/%0d full %0d/%0d lost %0d", cycle, dep_text(dep),
+                 dep.must_reject, dep.maybe_reject, dep.must_full, dep.maybe_full, dep.maybe_lost);
+      if (dep.must_reject)       count(ADDR_REJECTS, 1, 1);
+      else if (dep.maybe_reject) count(ADDR_REJECTS, 0, 1);
+      deps.push_back(dep);
+    endfunction
+
+    function string dep_text(dependent_t dep);
+      return $sformatf("owner %0d kind %0d structure %04h field %03h page %09h pasid %05h (slice %0d set %0d, accepted cycle %0d)",
+                       dep.owner, dep.kind, dep.structure, dep.field, dep.page, dep.pasid,
+                       dep.slice, dep.set, dep.accepted);
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Records on the owner links
+    // -------------------------------------------------------------------------
+
+    function void on_record(int lane, bit [79:0] data);
+      case (int'(data[1:0]))
+        REC_PATCH, REC_POISON: on_dependent_record(lane, data);
+        REC_FENCE:             on_fence(lane, data);
+        REC_FLUSH:             on_flush(lane, data);
+      endcase
+    endfunction
+
+    function void on_dependent_record(int lane, bit [79:0] data);
+      bit        poison;
+      bit [3:0]  tag;
+      bit [15:0] structure;
+      bit [11:0] field;
+      bit [35:0] page;
+      int        best;
+      int        best_class;
+      int        found_candidates;
+      dependent_t dep;
+    int candidate;
+
+      poison    = data[0];
+      if (trace_on && data[69:34] == trace_page)
+        $display("trace cycle %0d: lane %0d record %020h", cycle, lane, data);
+      tag       = data[5:2];
+      structure = data[21:6];
+      field     = data[33:22];
+      page      = data[69:34];
+      if (data[79:70] != 0)
+        fail($sformatf("lane %0d %s record has nonzero bits 79:70 (%020h)", lane,
+                       poison ? "POISON" : "PATCH", data));
+
+      // class 1: returned insert, class 2: found by a request, class 3: either
+      best             = -1;
+      best_class       = 0;
+      found_candidates = 0;
+      foreach (deps[i]) begin
+        if (deps[i].owner != lane || deps[i].structure != structure ||
+            deps[i].field != field || deps[i].page != page) continue;
+        candidate = 0;
+        if (!poison) begin
+          if (deps[i].kind == REC_PATCH && possibly_stored(deps[i])) candidate = 2;
+        end else if (tag != 0) begin
+          if (deps[i].kind == REC_POISON && possibly_stored(deps[i])) candidate = 2;
+        end else begin
+          if (deps[i].must_reject || deps[i].must_full) candidate = 1;
+          else if (deps[i].maybe_reject || deps[i].maybe_full) candidate = 3;
+          else if (deps[i].kind == REC_POISON) candidate = 2;
+        end
+        if (candidate == 0) continue;
+        if (candidate == 2) found_candidates++;
+        // returned inserts leave oldest first, chains newest first, and of
+        // equal records a surely stored one is taken before a maybe rejected one
+        if (best < 0 || rank(candidate) < rank(best_class) ||
+            (candidate == best_class && candidate == 2 &&
+             (surely_stored(deps[i]) || !surely_stored(deps[best])))) begin
+          best       = i;
+          best_class = candidate;
+        end
+      end
+
+      // A POISON with tag 0 that could also be found by slot 0: a found record
+      // must arrive before that slot's FENCE, so it is taken first while it can.
+      if (poison && tag == 0 && best >= 0 && best_class != 2 && found_candidates > 0 &&
+          (slot_req[0] >= 0 ? !lane_fence0[0][lane] : pending.size() > 0)) begin
+        foreach (deps[i]) begin
+          if (deps[i].owner != lane || deps[i].structure != structure ||
+              deps[i].field != field || deps[i].page != page) continue;
+          if (deps[i].kind != REC_POISON || !possibly_stored(deps[i]) ||
+              deps[i].maybe_reject || deps[i].maybe_full) continue;
+          best       = i;
+          best_class = 2;
+        end
+      end
+
+      if (best < 0) begin
+        fail($sformatf("lane %0d %s tag %0h structure %04h field %03h page %09h matches no live dependent",
+                       lane, poison ? "POISON" : "PATCH", tag, structure, field, page));
+        return;
+      end
+
+      dep = deps[best];
+      deps.delete(best);
+
+      if (best_class == 1 || best_class == 3) begin
+        poison_records++;
+        if (dep.maybe_reject && !dep.maybe_full && !dep.must_full && dep.kind == REC_PATCH)
+          count(ADDR_REJECTS, 1, 0);
+        return;
+      end
+
+      // found by the request in the tag's slot
+      found_records++;
+      if (dep.maybe_reject) count(ADDR_REJECTS, 0, -1);
+      if (tag[3])
+        fail($sformatf("lane %0d record of %s carries round 1 in tag %0h", lane, dep_text(dep), tag));
+      check_chain(lane, int'(tag), dep, found_candidates > 1);
+      if (slot_req[tag[2:0]] < 0) begin
+        deferred.push_back('{slot: int'(tag[2:0]), lane: lane, dep: dep});
+        return;
+      end
+      check_found(int'(tag[2:0]), lane, dep);
+    endfunction
+
+    function int rank(int candidate_class);
+      case (candidate_class)
+        1: return 0;
+        3: return 1;
+        2: return 2;
+        default: return 3;
+      endcase
+    endfunction
+
+    // Equal records make the match ambiguous, so the rest of that chain is not ordered.
+    function void check_chain(int lane, int tag, dependent_t dep, bit ambiguous);
+      int slice;
+      bit same;
+      slice = dep.slice;
+      same  = chain_valid[lane][slice] && chain_tag[lane][slice] == tag &&
+              chain_page[lane][slice] == dep.page && chain_pasid[lane][slice] == dep.pasid;
+      if (!same) chain_skip[lane][slice] = 0;
+      if (ambiguous) chain_skip[lane][slice] = 1;
+      if (same && !chain_skip[lane][slice] && chain_seq[lane][slice] <= dep.seq)
+        fail($sformatf("lane %0d chain of page %09h sent an older record before a newer one (%s)",
+                       lane, dep.page, dep_text(dep)));
+      chain_valid[lane][slice] = 1;
+      chain_tag[lane][slice]   = tag;
+      chain_page[lane][slice]  = dep.page;
+      chain_pasid[lane][slice] = dep.pasid;
+      chain_seq[lane][slice]   = dep.seq;
+    endfunction
+
+    function void check_found(int slot, int lane, dependent_t dep);
+      request_t request;
+      request = requests[slot_req[slot]];
+      if (!covers(request.range, dep.page, dep.pasid))
+        fail($sformatf("lane %0d record with tag of slot %0d (%s) is outside that request's range %s",
+                       lane, slot, dep_text(dep), range_text(request.range)));
+      if (lane_fence0[slot][lane])
+        fail($sformatf("lane %0d record of slot %0d arrived after FENCE round 0 (%s)",
+                       lane, slot, dep_text(dep)));
+    endfunction
+
+    // Written through a copy, since Verilator cannot assign a bit of a queued struct.
+    function void set_lane_bit(int id, int which, int lane);
+      request_t request;
+      request = requests[id];
+      case (which)
+        0: request.fence0[lane] = 1;
+        1: request.fence1[lane] = 1;
+        2: request.ack0[lane]   = 1;
+        3: request.ack1[lane]   = 1;
+      endcase
+      requests[id] = request;
+    endfunction
+
+    function void on_fence(int lane, bit [79:0] data);
+      bit        round;
+      int        slot;
+      int        id;
+      bit [79:0] expected;
+
+      round = data[5];
+      slot  = int'(data[4:2]);
+      fences++;
+
+      if (round == 0 && slot_req[slot] < 0) begin
+        if (pending.size() == 0) begin
+          fail($sformatf("lane %0d FENCE round 0 slot %0d with no request waiting", lane, slot));
+          return;
+        end
+        id = pending.pop_front();
+        slot_req[slot]        = id;
+        if (trace_on) $display("trace cycle %0d: slot %0d bound to request %0d", cycle, slot, id);
+        requests[id].slot     = slot;
+        lane_fence0[slot]     = '0;
+        lane_fence1[slot]     = '0;
+        for (int i = deferred.size() - 1; i >= 0; i--) begin
+          if (deferred[i].slot != slot) continue;
+          check_found(slot, deferred[i].lane, deferred[i].dep);
+          deferred.delete(i);
+        end
+      end
+      if (slot_req[slot] < 0) begin
+        fail($sformatf("lane %0d FENCE round 1 slot %0d for an idle slot", lane, slot));
+        return;
+      end
+      id = slot_req[slot];
+
+      expected       = fence_fields(requests[id].range);
+      expected[1:0]  = 2'd2;
+      expected[5:2]  = data[5:2];
+      if (data != expected)
+        fail($sformatf("lane %0d FENCE slot %0d round %0d is %020h, expected %020h (%s)",
+                       lane, slot, round, data, expected, range_text(requests[id].range)));
+
+      if (round == 0) begin
+        if (lane_fence0[slot][lane])
+          fail($sformatf("lane %0d second FENCE round 0 for slot %0d", lane, slot));
+        lane_fence0[slot][lane] = 1;
+        set_lane_bit(id, 0, lane);
+        for (int j = 0; j < SLICES; j++)
+          if (chain_tag[lane][j] == slot) chain_valid[lane][j] = 0;
+      end else begin
+        if (!lane_fence0[slot][lane])
+          fail($sformatf("lane %0d FENCE round 1 slot %0d before its round 0", lane, slot));
+        if (requests[id].ack0 != 3'b111)
+          fail($sformatf("lane %0d FENCE round 1 slot %0d before all round-0 ACKs (have %03b)",
+                         lane, slot, requests[id].ack0));
+        if (lane_fence1[slot][lane])
+          fail($sformatf("lane %0d second FENCE round 1 for slot %0d", lane, slot));
+        lane_fence1[slot][lane] = 1;
+        set_lane_bit(id, 1, lane);
+      end
+    endfunction
+
+    function void on_flush(int lane, bit [79:0] data);
+      flushes++;
+      if (data[79:2] != 0)
+        fail($sformatf("lane %0d FLUSH with nonzero fields %020h", lane, data));
+      if (flush_expected[lane] <= 0) begin
+        fail($sformatf("lane %0d unexpected FLUSH", lane));
+        return;
+      end
+      flush_expected[lane]--;
+      flush_taken[lane]++;
+      if (error_armed) confirm_uncorrectable();
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Owner commands
+    // -------------------------------------------------------------------------
+
+    function void on_command(bit [95:0] data);
+      int command;
+      int owner;
+      command = int'(data[1:0]);
+      owner   = int'(data[3:2]);
+      if (command == 3 || owner == 3) begin
+        count(ADDR_DROPPED, 1, 1);
+        return;
+      end
+      case (command)
+        CMD_INSERT:    on_insert(data);
+        CMD_ACK:       on_ack(owner, data[7:4]);
+        CMD_FLUSH_ACK: on_flush_ack(owner);
+      endcase
+    endfunction
+
+    function bit ack_awaited(int owner, bit [3:0] tag);
+      int slot;
+      int id;
+      slot = int'(tag[2:0]);
+      id   = slot_req[slot];
+      if (id < 0) return 0;
+      if (tag[3] == 0) return lane_fence0[slot][owner] && !requests[id].ack0[owner];
+      return lane_fence1[slot][owner] && !requests[id].ack1[owner];
+    endfunction
+
+    function void on_ack(int owner, bit [3:0] tag);
+      int slot;
+      int id;
+      // from a core reset to the owner's FLUSH_ACK an ACK is counted, not flagged
+      if (reset_flush[owner]) begin
+        count(ADDR_DROPPED, 1, 1);
+        return;
+      end
+      if (!ack_awaited(owner, tag)) begin
+        count(ADDR_DROPPED, 1, 1);
+        set_irq(IRQ_UNEXPECTED, 1);
+        return;
+      end
+      slot = int'(tag[2:0]);
+      id   = slot_req[slot];
+      if (tag[3] == 0) begin
+        set_lane_bit(id, 2, owner);
+        if (requests[id].ack0 == 3'b111) requests[id].last_ack0 = cycle;
+      end else begin
+        set_lane_bit(id, 3, owner);
+      end
+    endfunction
+
+    function void on_flush_ack(int owner);
+      if (flush_taken[owner] == 0) begin
+        count(ADDR_DROPPED, 1, 1);
+        set_irq(IRQ_UNEXPECTED, 1);
+        return;
+      end
+      flush_taken[owner]--;
+      reset_flush[owner] = 0;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Completions
+    // -------------------------------------------------------------------------
+
+    // Returns the id of the request that the completion answers, or -1.
+    function int on_completion(bit [127:0] data);
+      bit [127:0] expected;
+      int         id;
+      int         index;
+      id = -1;
+      foreach (open_ids[n]) begin
+        index = open_ids[n];
+        if (requests[index].cpl_seen || requests[index].slot < 0) continue;
+        expected = completion_data(requests[index]);
+        if (expected != data) continue;
+        if (requests[index].ack1 != 3'b111) continue;
+        id = index;
+        break;
+      end
+      if (id < 0) begin
+        fail($sformatf("completion %032h answers no request whose round-1 FENCEs are all acknowledged", data));
+        return -1;
+      end
+      requests[id].cpl_seen = 1;
+
+      // every record of the range from before the last round-0 ACK is delivered
+      foreach (deps[i]) begin
+        if (deps[i].maybe_lost) continue;
+        if (deps[i].accepted >= requests[id].last_ack0) continue;
+        if (!covers(requests[id].range, deps[i].page, deps[i].pasid)) continue;
+        fail($sformatf("completion of request %0d (%s) left before the record of %s",
+                       id, range_text(requests[id].range), dep_text(deps[i])));
+      end
+      return id;
+    endfunction
+
+    function bit [127:0] completion_data(request_t request);
+      bit [127:0] data;
+      data                      = '0;
+      data[15:0]                = request.requester;
+      data[31:16]               = request.device;
+      data[34:32]               = 3'd1;
+      data[64 + request.itag]   = 1'b1;
+      return data;
+    endfunction
+
+    function void on_completion_accepted(int id);
+      int slot;
+      if (id < 0) return;
+      slot                     = requests[id].slot;
+      requests[id].done        = 1;
+      requests[id].done_cycle  = cycle;
+      slot_req[slot]           = -1;
+      lane_fence0[slot]        = '0;
+      lane_fence1[slot]        = '0;
+      completions_total++;
+      count(ADDR_COMPLETIONS, 1, 1);
+      last_done       = id;
+      last_done_cycle = cycle;
+      foreach (open_ids[n])
+        if (open_ids[n] == id) begin
+          open_ids.delete(n);
+          break;
+        end
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Error injection
+    // -------------------------------------------------------------------------
+
+    function void arm_correctable();
+      count(ADDR_CORRECTED, 0, 1);
+      set_irq(IRQ_CORRECTED, 0);
+    endfunction
+
+    function void confirm_correctable();
+      count(ADDR_CORRECTED, 1, 0);
+      set_irq(IRQ_CORRECTED, 1);
+    endfunction
+
+    function void arm_uncorrectable(int slice);
+      error_armed = 1;
+      error_slice = slice;
+      foreach (deps[i]) if (deps[i].slice == slice) deps[i].maybe_lost = 1;
+      for (int k = 0; k < OWNERS; k++) flush_expected[k]++;
+      count(ADDR_UNCORRECTABLE, 0, 1);
+      set_irq(IRQ_UNCORRECTABLE, 0);
+      err_log_maybe = 1;
+      err_log_next  = {1'b1, 29'd0, 2'(slice)};
+    endfunction
+
+    function void confirm_uncorrectable();
+      if (!error_armed) return;
+      error_armed   = 0;
+      count(ADDR_UNCORRECTABLE, 1, 0);
+      set_irq(IRQ_UNCORRECTABLE, 1);
+      err_log       = err_log_next;
+      err_log_maybe = 0;
+    endfunction
+
+    // Inserts into the failed slice keep the maybe-lost mark until recovery.
+    function void error_recovered();
+      error_slice = -1;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Registers
+    // -------------------------------------------------------------------------
+
+    function void reg_write(int addr, bit [31:0] data);
+      case (addr)
+        ADDR_IRQ_STATUS: begin
+          irq_def   &= ~data[3:0];
+          irq_maybe &= ~data[3:0];
+          irq_changed = cycle;
+        end
+        ADDR_IRQ_MASK: begin
+          irq_mask    = data[3:0];
+          irq_changed = cycle;
+        end
+        ADDR_CORRECTED, ADDR_UNCORRECTABLE, ADDR_COMPLETIONS, ADDR_REJECTS, ADDR_DROPPED: begin
+          count_lo[addr] = 0;
+          count_hi[addr] = 0;
+        end
+        ADDR_ERR_LOG: begin
+          err_log       = '0;
+          err_log_maybe = 0;
+        end
+        ADDR_ERR_INJECT: err_inject = {data[7:4], 1'b0, data[2:0]};
+        default: ;
+      endcase
+    endfunction
+
+    // Checks a read. With quiet set, counters and sticky bits must be exact.
+    function void reg_read(int addr, bit [31:0] value, bit quiet);
+      string name;
+      name = $sformatf("register %02h", addr);
+      case (addr)
+        ADDR_ID:
+          if (value != ID_VALUE) fail($sformatf("ID reads %08h", value));
+        ADDR_STATUS: begin
+          if (value[1] != |value[18:16])
+            fail($sformatf("STATUS %08h: bit 1 disagrees with bits 18:16", value));
+          if ((value & 32'hFFF8_00F8) != 0)
+            fail($sformatf("STATUS %08h has unlisted bits set", value));
+          if (quiet) check_status_quiet(value);
+        end
+        ADDR_IRQ_STATUS: begin
+          if (value[31:4] != 0) fail($sformatf("IRQ_STATUS %08h has unlisted bits set", value));
+          if ((value[3:0] & ~(irq_def | irq_maybe)) != 0)
+            fail($sformatf("IRQ_STATUS %08h, only %04b may be set", value, irq_def | irq_maybe));
+          if (quiet && (value[3:0] & irq_def) != irq_def)
+            fail($sformatf("IRQ_STATUS %08h, bits %04b must be set", value, irq_def));
+          if (quiet) begin
+            irq_def   = value[3:0];
+            irq_maybe = '0;
+          end
+        end
+        ADDR_IRQ_MASK:
+          if (value != {28'd0, irq_mask})
+            fail($sformatf("IRQ_MASK reads %08h, expected %08h", value, {28'd0, irq_mask}));
+        ADDR_CORRECTED, ADDR_UNCORRECTABLE, ADDR_COMPLETIONS, ADDR_REJECTS, ADDR_DROPPED: begin
+          if (longint'(value) > count_hi[addr] || (quiet && longint'(value) < count_lo[addr]))
+            fail($sformatf("%s reads %0d, expected %0d to %0d", counter_name(addr), value,
+                           quiet ? count_lo[addr] : 0, count_hi[addr]));
+          if (quiet) begin
+            count_lo[addr] = value;
+            count_hi[addr] = value;
+          end
+        end
+        ADDR_ERR_LOG: begin
+          if (err_log_maybe) begin
+            if (value != err_log && value != err_log_next)
+              fail($sformatf("ERR_LOG reads %08h, expected %08h or %08h", value, err_log, err_log_next));
+          end else if (value != err_log) begin
+            fail($sformatf("ERR_LOG reads %08h, expected %08h", value, err_log));
+          end
+        end
+        ADDR_ERR_INJECT:
+          if (value != {24'd0, err_inject})
+            fail($sformatf("ERR_INJECT reads %08h, expected %08h", value, {24'd0, err_inject}));
+        default:
+          if (value != 0) fail($sformatf("unlisted %s reads %08h", name, value));
+      endcase
+    endfunction
+
+    function void check_status_quiet(bit [31:0] value);
+      bit [2:0] waiting;
+      bit [2:0] maybe;
+      for (int k = 0; k < OWNERS; k++) begin
+        waiting[k] = flush_taken[k] > 0;
+        maybe[k]   = flush_expected[k] > 0;
+      end
+      if (value[0]) fail($sformatf("STATUS %08h: initialisation still shown", value));
+      if (!value[2] && open_requests() == 0)
+        fail($sformatf("STATUS %08h: request buffer not shown empty with no request open", value));
+      if (value[15:8] != 0 && open_requests() == 0)
+        fail($sformatf("STATUS %08h: slots in use with no request open", value));
+      if ((value[18:16] & ~(waiting | maybe)) != 0 || (value[18:16] & waiting) != waiting)
+        fail($sformatf("STATUS %08h: owners with an unanswered FLUSH should be %03b", value, waiting));
+    endfunction
+
+    function string counter_name(int addr);
+      case (addr)
+        ADDR_CORRECTED:     return "CORRECTED";
+        ADDR_UNCORRECTABLE: return "UNCORRECTABLE";
+        ADDR_COMPLETIONS:   return "COMPLETIONS";
+        ADDR_REJECTS:       return "REJECTS";
+        ADDR_DROPPED:       return "DROPPED";
+        default:            return "counter";
+      endcase
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // End of run
+    // -------------------------------------------------------------------------
+
+    // Every dependent still live after a global invalidation is a miss.
+    function void check_drained();
+      foreach (deps[i])
+        if (!deps[i].maybe_lost)
+          fail($sformatf("dependent never invalidated: %s", dep_text(deps[i])));
+      if (deferred.size() != 0)
+        fail($sformatf("%0d records carry the tag of a slot that no FENCE bound", deferred.size()));
+      if (pending.size() != 0)
+        fail($sformatf("%0d accepted requests never reached a FENCE", pending.size()));
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,842 @@
+// =============================================================================
+// rmap_top_tests.svh
+// Test sequences of the rmap_top testbench
+// =============================================================================
+
+  // ===========================================================================
+  // Common steps of the tests
+  // ===========================================================================
+
+  int          scenario;
+
+  // A page of the given slice, with its PASID, away from the traffic pool.
+  function automatic bit [35:0] page_in_slice(int slice, bit [19:0] pasid);
+    bit [35:0] page;
+    do page = 36'h7_0000_0000 | (rand36() & 36'h0_0FFF_FFFF);
+    while (slice_of(page, pasid) != slice);
+    return page;
+  endfunction
+
+  task automatic wait_fences(input int owner, input int count, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (fences_taken[owner] < count) begin
+      @(posedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("owner %0d never took FENCE number %0d", owner, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_flushes(input int owner, input int count, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (flushes_taken[owner] < count) begin
+      @(posedge clk_core);
+      if (++waited > limit) begin
+        fail($sformatf("owner %0d never took FLUSH number %0d", owner, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic fill_owner(input int owner, input int count, input int first_place = 0);
+    bit [35:0] page;
+    int        place;
+    for (int i = 0; i < count; i++) begin
+      page  = pool_page();
+      place = (first_place + i) % PLACES;
+      while (place_busy[owner][place]) wait_cycles(1);
+      void'(translate(owner, place, page, pasid_of(page), pick(1, 8)));
+      if (i % 8 == 7) wait_cycles(4);
+    end
+  endtask
+
+  task automatic mix_on(input int xlat, input int req);
+    for (int k = 0; k < OWNERS; k++) xlat_per_mille[k] = xlat;
+    req_per_mille = req;
+  endtask
+
+  // ===========================================================================
+  // workload: invalidation throughput, then a sustained mix
+  // ===========================================================================
+
+  task automatic test_workload();
+    int     base_completions;
+    longint span;
+    int     figure;
+    int waited;
+
+    link_policy      = 0;
+    base_completions = completions_seen;
+    first_beat_cycle = -1;
+    for (int i = 0; i < 16; i++)
+      submit(make_range(36'h0_0400_0000 + 36'(i * 1024), 10, 20'd0, 1'b0), 1'b1, 5'(i));
+    begin
+      waited = 0;
+      while (completions_seen - base_completions < 16) begin
+        @(posedge clk_core);
+        if (++waited > 30000) begin
+          fail("the 16 throughput requests did not complete");
+          break;
+        end
+      end
+    end
+    span   = last_completion_cycle - first_beat_cycle + 1;
+    figure = int'((span + 15) / 16);
+    if (completions_seen - base_completions >= 16)
+      $display("FIGURE invalidate_cycles %0d", figure);
+    $display("throughput: %0d cycles from first beat to last completion", span);
+    wait_quiet();
+
+    // sustained mix
+    link_policy        = 1;
+    places_used        = 128;
+    cpl_ready_per_mille = 900;
+    for (int k = 0; k < OWNERS; k++) ready_per_mille[k] = 950;
+    ack_delay_max[0]   = 6;
+    ack_delay_max[1]   = 12;
+    ack_delay_max[2]   = 3;
+    mix_on(40, 25);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(2000);
+      reg_check(ADDR_STATUS, 1'b0);
+      reg_check(ADDR_COMPLETIONS, 1'b0);
+      reg_check(ADDR_REJECTS, 1'b0);
+    end
+    drain_and_check();
+  endtask
+
+  // ===========================================================================
+  // race: inserts around activation and around the round-one ACKs
+  // ===========================================================================
+
+  // The owner's lookup is sent before the request, and its answer is timed by
+  // the sweep, so the translation is always one that the request must remove.
+  task automatic race_case(input int owner, input int offset, input bit from_fence,
+                           input int fence_owner);
+    bit [35:0] page;
+    bit [19:0] pasid;
+    int        id;
+    int        place;
+    int        index;
+    longint    base;
+    bit [3:0]  slot;
+
+    scenario++;
+    pasid = pasids[scenario % 3];
+    page  = 36'h0_5000_0000 + 36'(scenario * 8);
+    place = scenario % PLACES;
+    while (place_busy[owner][place]) wait_cycles(1);
+
+    // a neighbour already held by the other owners, found by the request
+    void'(translate((owner + 1) % OWNERS, place, page + 1, pasid, 1));
+    wait_cycles(8);
+
+    void'(translate(owner, place, page, pasid, 100000));
+    index = lookups.size() - 1;
+    id    = model.requests.size();
+    if (!from_fence && offset < 0) begin
+      lookups[index].ready = cycle;
+      wait_cycles(-offset);
+    end
+    submit(make_range(page, 1, pasid, 1'b0), scenario % 2 == 0, 5'(scenario));
+    wait_accepted(id);
+    base = model.requests[id].accepted;
+    if (from_fence) begin
+      wait_fences(fence_owner, fences_taken[fence_owner] + 1);
+      base = cycle;
+    end
+    foreach (lookups[i])
+      if (lookups[i].owner == owner && lookups[i].place == place && lookups[i].ready > cycle)
+        lookups[i].ready = (base + offset > cycle) ? base + offset : cycle;
+    wait_request_done(id);
+
+    // a late second-round ACK for the freed slot must be dropped
+    if (scenario % 4 == 0 && id < model.requests.size()) begin
+      slot = 4'(model.requests[id].slot) | 4'b1000;
+      push_command(2, short_command(CMD_ACK, 2, slot), 0);
+    end
+    wait_quiet();
+  endtask
+
+  task automatic race_burst(input int offset);
+    bit [35:0] page;
+    int        id;
+    longint    base;
+    scenario++;
+    page = 36'h0_5200_0000 + 36'(scenario * 16);
+    for (int n = 0; n < 4; n++) void'(translate(n % OWNERS, 100 + n, page + 36'(n), pasids[0], 100000));
+    id = model.requests.size();
+    submit(make_range(page, 2, pasids[0], 1'b0), 1'b1, 5'(scenario));
+    wait_accepted(id);
+    base = model.requests[id].accepted;
+    foreach (lookups[i])
+      if (lookups[i].place >= 100 && lookups[i].place < 104 && lookups[i].ready > cycle)
+        lookups[i].ready = base + offset + (lookups[i].place - 100) > cycle ?
+                           base + offset + (lookups[i].place - 100) : cycle;
+    wait_request_done(id);
+    wait_quiet();
+  endtask
+
+  task automatic test_race();
+    scenario = 0;
+
+    // around activation
+    for (int offset = -6; offset <= 30; offset++) race_case(offset % 3 < 0 ? 0 : offset % 3, offset, 1'b0, 0);
+
+    // INSERTs of one range in four consecutive cycles around activation
+    for (int offset = -2; offset <= 14; offset += 2) race_burst(offset);
+
+    // around the round-one ACKs, owner 0 first, owner 2 last
+    owner_order_delay[0] = 0;
+    owner_order_delay[1] = 24;
+    owner_order_delay[2] = 48;
+    for (int offset = -6; offset <= 72; offset += 3) race_case(1, offset, 1'b1, 0);
+    for (int offset = 40; offset <= 60; offset++) race_case(0, offset, 1'b1, 0);
+    owner_order_delay[1] = 0;
+    owner_order_delay[2] = 0;
+
+    // back-to-back requests that reuse slots while inserts race them
+    xlat_latency_max = 12;
+    places_used      = 32;
+    pool_base        = 36'h0_5100_0000;
+    pool_log2        = 6;
+    req_max_open     = 3;
+    mix_on(120, 200);
+    wait_cycles(6000);
+
+    reg_check(ADDR_DROPPED, 1'b0);
+    drain_and_check();
+    if (discarded == 0) fail("race: no translation came back after a FENCE that covered it");
+    if (model.count_lo[ADDR_REJECTS] == 0) fail("race: no INSERT was rejected");
+  endtask
+
+  // ===========================================================================
+  // overlap: two active requests on one range, both completion orders
+  // ===========================================================================
+
+  task automatic overlap_pair(input range_t first, input range_t second, input bit hold_first);
+    int id;
+    int first_done;
+    id = model.requests.size();
+    hold_request = hold_first ? id : id + 1;
+    hold_cycles  = 300;
+    submit(first, 1'b1, 5'(id));
+    submit(second, 1'b1, 5'(id + 1));
+    wait_request_done(id);
+    wait_request_done(id + 1);
+    first_done = (model.requests[id].done_cycle < model.requests[id + 1].done_cycle) ? 0 : 1;
+    if (first_done != (hold_first ? 1 : 0))
+      fail($sformatf("overlap: completion order %0d then %0d not reached", id + first_done,
+                     id + 1 - first_done));
+    hold_request = -1;
+  endtask
+
+  task automatic test_overlap();
+    bit [35:0] page;
+    int        id;
+    hold_request     = -1;
+    places_used      = 200;
+    pool_log2        = 11;
+    for (int round = 0; round < 6; round++) begin
+      fill_owner(0, 60, round * 40);
+      fill_owner(1, 60, round * 40);
+      fill_owner(2, 60, round * 40);
+      wait_quiet();
+      page = pool_page();
+      case (round)
+        0: overlap_pair(make_range(page, 10, pasid_of(page), 0), make_range(page, 0, pasid_of(page), 0), 1);
+        1: overlap_pair(make_range(page, 0, pasid_of(page), 0), make_range(page, 10, pasid_of(page), 0), 1);
+        2: overlap_pair(make_range(page, 11, pasid_of(page), 0), make_range(page, 10, pasid_of(page), 0), 0);
+        3: overlap_pair(make_range(page, 12, pasid_of(page), 1), make_range(page, 8, pasid_of(page), 0), 1);
+        4: overlap_pair(make_range(page, 9, pasid_of(page), 1), make_range(page, 9, pasid_of(page), 0), 0);
+        5: overlap_pair(make_range(page, 3, pasid_of(page), 0), make_range(page, 2, pasid_of(page), 1), 1);
+      endcase
+    end
+
+    // two one-page invalidates of one indexed page, back to back
+    for (int n = 0; n < 4; n++) begin
+      page = pool_page();
+      void'(translate(n % OWNERS, 250 + n, page, pasid_of(page), 1));
+      wait_quiet();
+      id = model.requests.size();
+      submit(make_range(page, 0, pasid_of(page), 1'b0), 1'b1, 5'd10);
+      submit(make_range(page, 0, pasid_of(page), 1'b0), 1'b1, 5'd11);
+      wait_request_done(id + 1);
+      wait_quiet();
+      if (cache_valid[n % OWNERS][250 + n]) fail("overlap: back-to-back invalidates left the page in place");
+    end
+
+    // both orders again with inserts racing the pair
+    mix_on(60, 0);
+    page = pool_page();
+    overlap_pair(make_range(page, 10, pasid_of(page), 0), make_range(page, 4, pasid_of(page), 0), 1);
+    page = pool_page();
+    overlap_pair(make_range(page, 11, pasid_of(page), 1), make_range(page, 0, pasid_of(page), 0), 0);
+    mix_on(60, 30);
+    wait_cycles(4000);
+    drain_and_check();
+  endtask
+
+  // ===========================================================================
+  // owners: a slow owner, patch queues backed up into the SRAM
+  // ===========================================================================
+
+  task automatic test_owners();
+    int     id;
+    int     taken;
+    bit     backlog;
+    int     window;
+    int     gap;
+
+    places_used = PLACES;
+    pool_log2   = 11;
+
+    // 440 dependents of owner 1, some of them duplicates
+    fill_owner(1, 256, 0);
+    wait_quiet();
+    fill_owner(1, 184, 0);
+    fill_owner(0, 80, 0);
+    fill_owner(2, 80, 0);
+    wait_quiet();
+
+    // owner 1 takes few records, so its patch queue backs up into the SRAM
+    ready_per_mille[1] = 30;
+    xlat_latency_max   = 10;
+    id = model.requests.size();
+    submit(make_range(pool_base, pool_log2, pasids[0], 1'b1), 1'b1, 5'd1);
+    submit(make_range(pool_base, 10, pasids[1], 1'b0), 1'b1, 5'd2);
+    submit(make_range(pool_base + 1024, 10, pasids[2], 1'b0), 1'b1, 5'd3);
+    wait_cycles(1200);
+
+    // the backlog must drain at half a record a cycle or better
+    backlog = 1;
+    ready_per_mille[1] = 1000;
+    wait_cycles(2);
+    taken  = records_taken[1];
+    window = 0;
+    gap    = 0;
+    repeat (256) begin
+      @(posedge clk_core);
+      window++;
+      gap = own1_rec_valid ? 0 : gap + 1;
+      if (gap > 3) backlog = 0;
+    end
+    taken = records_taken[1] - taken;
+    if (backlog) begin
+      $display("owner 1 backlog drain: %0d records in %0d cycles", taken, window);
+      if (taken * 2 < window - 4)
+        fail($sformatf("patch queue with a backlog delivered %0d records in %0d cycles", taken, window));
+    end else begin
+      fail("owners: the patch queue of owner 1 emptied before the drain rate was measured");
+    end
+    ready_per_mille[1] = 125;
+    xlat_per_mille[1]  = 400;
+    wait_request_done(id, 20000);
+    wait_request_done(id + 2, 20000);
+    xlat_per_mille[1]  = 0;
+    ready_per_mille[1] = 1000;
+
+    // owner 1 stops sending on own_ins while it keeps taking records
+    fill_owner(1, 120, 0);
+    wait_quiet();
+    id = model.requests.size();
+    send_pause[1] = cycle + 1500;
+    ready_per_mille[1] = 300;
+    submit(make_range(pool_base, pool_log2, pasids[0], 1'b1), 1'b1, 5'd4);
+    wait_cycles(400);
+    void'(translate(1, 7, pool_page(), pasids[1], 1));
+    wait_request_done(id, 20000);
+    ready_per_mille[1] = 125;
+
+    // owner 1 slow on records while own_ins is full of its INSERTs
+    mix_on(60, 20);
+    xlat_per_mille[1]  = 250;
+    ready_per_mille[1] = 60;
+    ack_delay_max[0]   = 20;
+    wait_cycles(2500);
+    ready_per_mille[1] = 1000;
+    drain_and_check();
+  endtask
+
+  // ===========================================================================
+  // walk: large ranges, global requests and PASID selection
+  // ===========================================================================
+
+  task automatic test_walk();
+    bit [35:0] page;
+    int        id;
+
+    places_used = 200;
+    pool_log2   = 13;
+
+    // one page under two PASIDs, in two places of owner 2
+    page = pool_page();
+    void'(translate(2, 254, page, pasids[1], 2));
+    void'(translate(2, 255, page, pasids[2], 2));
+    fill_owner(0, 120, 0);
+    fill_owner(1, 120, 0);
+    fill_owner(2, 120, 0);
+    wait_quiet();
+
+    // PASID-selective walk leaves the other PASID in place
+    id = model.requests.size();
+    submit(make_range(page, 12, pasids[1], 1'b0), 1'b1, 5'd1);
+    wait_request_done(id);
+    if (!cache_valid[2][255]) fail("walk: a walk of one PASID removed the same page of another");
+    if (cache_valid[2][254])  fail("walk: a walk left its own PASID's page in place");
+
+    // walks of every size, some global, some without a PASID prefix
+    for (int log2 = 11; log2 <= 16; log2++) begin
+      page = pool_page();
+      submit(make_range(page, log2, pasid_of(page), log2 % 2), log2 != 12, 5'(log2));
+    end
+    page = pool_page();
+    submit(make_range(page, 0, 20'd0, 1'b1), 1'b0, 5'd20);
+    page = pool_page();
+    submit(make_range(page, 5, pasids[2], 1'b1), 1'b1, 5'd21);
+    submit(make_range(36'd0, 36, pasids[1], 1'b0), 1'b1, 5'd22, 1'b1);
+    wait_quiet(60000);
+
+    fill_owner(0, 100, 0);
+    fill_owner(1, 100, 0);
+    wait_quiet();
+    submit(make_range(pool_base, 35, pasids[0], 1'b0), 1'b0, 5'd23);
+    submit(make_range(pool_base, 20, pasids[2], 1'b1), 1'b1, 5'd24);
+    mix_on(60, 0);
+    wait_cycles(1500);
+    submit(make_range(pool_base + 36'h1000, 12, pasids[1], 1'b0), 1'b1, 5'd25);
+    traffic_off();
+    wait_quiet(60000);
+    drain_and_check();
+  endtask
+
+  // ===========================================================================
+  // flush: core reset in traffic, then an uncorrectable error
+  // ===========================================================================
+
+  task automatic error_case(input int slice, input bit target_record);
+    bit [35:0] page;
+    bit [19:0] pasid;
+    int        id;
+    int        flushes_before;
+
+    traffic_off();
+    wait_quiet();
+    pasid = pasids[1];
+    page  = page_in_slice(slice, pasid);
+    reg_write(ADDR_ERR_INJECT, {24'd0, 4'(1 << slice), 1'b0, target_record, 2'd2});
+    void'(translate(0, 3, page, pasid, 1));
+    wait_quiet();
+    reg_write(ADDR_ERR_INJECT, 32'd0);
+    model.arm_uncorrectable(slice);
+    flushes_before = flushes_taken[1];
+
+    mix_on(30, 0);
+    id = model.requests.size();
+    submit(make_range(page, 0, pasid, 1'b0), 1'b1, 5'd7);
+    wait_request_done(id);
+    wait_flushes(1, flushes_before + 1);
+    traffic_off();
+    wait_quiet();
+    reg_check(ADDR_UNCORRECTABLE);
+    reg_check(ADDR_ERR_LOG);
+    reg_check(ADDR_IRQ_STATUS);
+    model.error_recovered();
+    reg_write(ADDR_ERR_LOG, 32'd0);
+    reg_check(ADDR_ERR_LOG);
+  endtask
+
+  task automatic test_flush();
+    bit [31:0] value;
+    int        flushes_before;
+    int        id;
+
+    places_used = 128;
+    mix_on(60, 25);
+    wait_cycles(2500);
+
+    // core reset in traffic: owner 1 answers late and sends INSERTs first
+    flush_ack_delay[1]  = 300;
+    junk_after_flush[1] = 3;
+    junk_after_flush[2] = 2;
+    flushes_before      = flushes_taken[1];
+    #(0.37);
+    core_reset_pulse(30.0);
+    wait_flushes(1, flushes_before + 1);
+    wait_cycles(40);
+    reg_read(ADDR_STATUS, value, 1'b0);
+    if (!value[17] || !value[1])
+      fail($sformatf("flush: STATUS %08h does not show owner 1's unanswered FLUSH", value));
+    wait_core_ready();
+    flush_ack_delay[1]  = 0;
+    junk_after_flush[1] = 0;
+    junk_after_flush[2] = 0;
+    wait_cycles(3000);
+
+    // a second core reset, longer, with all owners prompt
+    core_reset_pulse(75.0);
+    wait_core_ready();
+    wait_cycles(1500);
+
+    // core reset while owner 0 holds an ACK of an active request
+    hold_request = model.requests.size();
+    hold_cycles  = 400;
+    submit(make_range(pool_page(), 4, pasids[0], 1'b0), 1'b1, 5'd12);
+    wait_fences(0, fences_taken[0] + 1);
+    wait_cycles(20);
+    #(0.21);
+    core_reset_pulse(30.0);
+    hold_request = -1;
+    wait_core_ready();
+    id = model.requests.size();
+    submit(make_range(pool_page(), 0, pasids[1], 1'b0), 1'b1, 5'd13);
+    wait_request_done(id);
+
+    // two core resets while owner 1 still holds its answer to the first FLUSH
+    flush_ack_delay[1] = 400;
+    flushes_before     = flushes_taken[1];
+    core_reset_pulse(30.0);
+    wait_flushes(1, flushes_before + 1);
+    wait_cycles(60);
+    #(0.43);
+    core_reset_pulse(30.0);
+    flush_ack_delay[1] = 0;
+    wait_flushes(1, flushes_before + 2);
+    wait_core_ready();
+    traffic_off();
+    wait_quiet();
+    reg_check(ADDR_DROPPED);
+    reg_check(ADDR_REJECTS);
+    reg_check(ADDR_IRQ_STATUS);
+
+    // uncorrectable index entry, then uncorrectable record
+    error_case(2, 1'b0);
+    error_case(1, 1'b1);
+    mix_on(40, 20);
+    wait_cycles(1500);
+    drain_and_check();
+  endtask
+
+  // ===========================================================================
+  // registers: every register, W1C, counters, interrupt, malformed beats
+  // ===========================================================================
+
+  task automatic correctable_case(input int slice, input bit target_record);
+    bit [35:0] page;
+    int        id;
+    page = page_in_slice(slice, pasids[2]);
+    reg_write(ADDR_ERR_INJECT, {24'd0, 4'(1 << slice), 1'b0, target_record, 2'd1});
+    void'(translate(1, 9, page, pasids[2], 1));
+    wait_quiet();
+    reg_write(ADDR_ERR_INJECT, 32'd0);
+    model.arm_correctable();
+    id = model.requests.size();
+    submit(make_range(page, 0, pasids[2], 1'b0), 1'b1, 5'd9);
+    wait_request_done(id);
+    wait_quiet();
+    model.confirm_correctable();
+    reg_check(ADDR_CORRECTED);
+    reg_check(ADDR_IRQ_STATUS);
+  endtask
+
+  // Three pages of one set and slice: the third finds the set full.
+  task automatic set_full_case();
+    bit [35:0] pages [3];
+    bit [19:0] pasid;
+    int        slice;
+    int        set;
+    pasid    = pasids[1];
+    pages[0] = page_in_slice(3, pasid);
+    slice    = 3;
+    set      = set_of(pages[0], pasid);
+    pages[1] = pages[0];
+    while (pages[1] == pages[0] || set_of(pages[1], pasid) != set) pages[1] = page_in_slice(slice, pasid);
+    pages[2] = pages[0];
+    while (pages[2] == pages[0] || pages[2] == pages[1] || set_of(pages[2], pasid) != set)
+      pages[2] = page_in_slice(slice, pasid);
+    for (int n = 0; n < 3; n++) begin
+      void'(translate(2, 40 + n, pages[n], pasid, 1));
+      wait_quiet();
+    end
+    if (cache_valid[2][42]) fail("registers: the INSERT into a full set was not returned as a POISON");
+    reg_check(ADDR_REJECTS);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [35:0] page;
+    int        id;
+    int addr;
+
+    // reset values and unlisted addresses
+    reg_check_all();
+    for (int i = 0; i < 7; i++) begin
+      addr = (i == 0) ? 'h0B : (i == 1) ? 'h0F : (i == 2) ? 'h10 : (i == 3) ? 'h40 :
+             (i == 4) ? 'h7F : (i == 5) ? 'h80 : 'hFF;
+      reg_write(addr, 32'hA5A5_5A5A ^ 32'(i));
+      reg_check(addr);
+    end
+
+    // read-write and read-only registers
+    reg_write(ADDR_IRQ_MASK, 32'hFFFF_FFFF);
+    reg_check(ADDR_IRQ_MASK);
+    reg_write(ADDR_IRQ_MASK, 32'h0000_0005);
+    reg_check(ADDR_IRQ_MASK);
+    reg_write(ADDR_ERR_INJECT, 32'hFFFF_FFFB);
+    reg_check(ADDR_ERR_INJECT);
+    reg_write(ADDR_ERR_INJECT, 32'h0000_0053);
+    reg_check(ADDR_ERR_INJECT);
+    reg_write(ADDR_ERR_INJECT, 32'd0);
+    reg_check(ADDR_ERR_INJECT);
+    reg_write(ADDR_ID, 32'h0);
+    reg_check(ADDR_ID);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_check(ADDR_STATUS);
+
+    // malformed beats: a lone payload, then a header followed by a header
+    submit_beat({4{32'h1357_9BDF}}, 1'b1);
+    wait_quiet();
+    reg_check(ADDR_IRQ_STATUS);
+    reg_write(ADDR_IRQ_MASK, 32'h0000_0004);
+    wait_cycles(100);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_0000);
+    reg_check(ADDR_IRQ_STATUS);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_0004);
+    reg_check(ADDR_IRQ_STATUS);
+    wait_cycles(100);
+    id = model.requests.size();
+    submit_beat({4{32'h2468_ACE0}}, 1'b0);
+    submit(make_range(36'h0_0300_0000, 0, pasids[1], 1'b0), 1'b1, 5'd3);
+    wait_quiet();
+    if (model.requests.size() != id) fail("registers: a header after a header did not discard both");
+    reg_check(ADDR_IRQ_STATUS);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_000F);
+    submit(make_range(36'h0_0300_0010, 2, pasids[1], 1'b0), 1'b1, 5'd4);
+    wait_quiet();
+    reg_check(ADDR_COMPLETIONS);
+
+    // unexpected and invalid owner commands
+    reg_write(ADDR_IRQ_MASK, 32'h0000_0008);
+    push_command(0, short_command(CMD_ACK, 0, 4'h5), 0);
+    wait_quiet();
+    reg_check(ADDR_IRQ_STATUS);
+    reg_check(ADDR_DROPPED);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_0008);
+    push_command(2, short_command(CMD_FLUSH_ACK, 2, 4'h0), 0);
+    push_command(1, short_command(3, 1, 4'h0), 0);
+    push_command(1, short_command(CMD_INSERT, 3, 4'h0), 0);
+    push_command(0, short_command(CMD_ACK, 3, 4'h2), 0);
+    push_command(2, short_command(CMD_ACK, 2, 4'hD), 0);
+    wait_quiet();
+    reg_check(ADDR_IRQ_STATUS);
+    reg_check(ADDR_DROPPED);
+    reg_write(ADDR_IRQ_STATUS, 32'h0000_0008);
+    reg_check(ADDR_IRQ_STATUS);
+
+    // a rejected INSERT: the translation is obtained after the FENCE
+    for (int k = 0; k < OWNERS; k++) owner_order_delay[k] = 150;
+    page = 36'h0_0310_0000;
+    id = model.requests.size();
+    submit(make_range(page, 4, pasids[0], 1'b0), 1'b1, 5'd5);
+    wait_fences(0, fences_taken[0] + 1);
+    void'(translate(0, 12, page + 3, pasids[0], 2));
+    void'(translate(1, 12, page + 9, pasids[0], 2));
+    wait_request_done(id);
+    for (int k = 0; k < OWNERS; k++) owner_order_delay[k] = 0;
+    wait_quiet();
+    reg_check(ADDR_REJECTS);
+    if (model.count_lo[ADDR_REJECTS] != 2) fail("registers: the two INSERTs in an active range were not both rejected");
+    if (cache_valid[0][12] || cache_valid[1][12])
+      fail("registers: a rejected INSERT did not come back as a POISON");
+    set_full_case();
+
+    // correctable errors, index entry and record
+    reg_write(ADDR_IRQ_MASK, 32'h0000_0001);
+    correctable_case(0, 1'b0);
+    correctable_case(3, 1'b1);
+
+    // counters clear on any write
+    reg_check_all();
+    for (int addr = ADDR_CORRECTED; addr <= ADDR_DROPPED; addr++) begin
+      reg_write(addr, 32'h1234_5678);
+      reg_check(addr);
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_IRQ_MASK, 32'h0000_000F);
+    reg_check_all();
+
+    // counters while traffic runs
+    places_used = 64;
+    mix_on(50, 30);
+    for (int i = 0; i < 20; i++) reg_check(ADDR_COMPLETIONS + (i % 3), 1'b0);
+    drain_and_check();
+  endtask
+
+  // ===========================================================================
+  // resets: each reset alone and both, in traffic and in every register cycle
+  // ===========================================================================
+
+  bit          reset_access_done;
+  bit [31:0]   reset_access_data;
+  int          reset_access_status;
+
+  task automatic reset_access(input bit write, input int addr, input bit [31:0] data);
+    reset_access_done = 0;
+    reg_access(write, addr, data, reset_access_data, reset_access_status);
+    reset_access_done = 1;
+  endtask
+
+  // Reads IRQ_MASK back and checks it against the allowed outcomes.
+  task automatic mask_outcome(input bit [3:0] first, input bit [3:0] second, input string what);
+    bit [31:0] value;
+    int        status;
+    reg_access(1'b0, ADDR_IRQ_MASK, 32'd0, value, status);
+    if (status != 0) return;
+    if (value[3:0] != first && value[3:0] != second || value[31:4] != 0)
+      fail($sformatf("%s: IRQ_MASK reads %08h, expected %01h or %01h", what, value, first, second));
+    model.irq_mask = value[3:0];
+    model.irq_changed = cycle;
+  endtask
+
+  // A read whose request rises at the first clk_reg edge after the reset pin.
+  task automatic first_access(input int addr);
+    bit [31:0] value;
+    int        status;
+    reg_access(1'b0, addr, 32'd0, value, status, 1'b1);
+    if (status == 0) model.reg_read(addr, value, 1'b0);
+    else fail($sformatf("register %02h read right after a reset was not acknowledged", addr));
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    bit [3:0]  prior;
+    bit [3:0]  written;
+    int        status;
+    real       offset_ns;
+    bit write;
+
+    // random start state
+    places_used = 64;
+    mix_on(40, 15);
+    reg_write(ADDR_IRQ_MASK, {28'd0, 4'(rand32())});
+    wait_cycles(pick(1500, 2500));
+
+    // core reset alone in traffic, shortest and longer
+    #(0.001 * real'(pick(1, 1100)));
+    reg_we   = 1'b0;
+    reg_addr = 8'(ADDR_ID);
+    core_reset_pulse(30.0);
+    first_access(ADDR_ID);
+    wait_core_ready();
+    wait_cycles(600);
+    reg_check(ADDR_IRQ_MASK);
+    reg_check(ADDR_ERR_INJECT);
+    wait_cycles(pick(500, 900));
+    #(0.001 * real'(pick(1, 1100)));
+    core_reset_pulse(47.5);
+    wait_core_ready();
+
+    // register reset alone in traffic: the core side keeps going
+    $display("resets: rst_reg_n alone at cycle %0d", cycle);
+    wait_cycles(pick(300, 700));
+    reg_write(ADDR_IRQ_MASK, 32'h0000_000A);
+    #(0.001 * real'(pick(1, 9000)));
+    reg_we   = 1'b0;
+    reg_addr = 8'(ADDR_IRQ_MASK);
+    reg_reset_pulse(30.0);
+    first_access(ADDR_IRQ_MASK);
+    reg_check(ADDR_ID);
+    wait_cycles(800);
+    #(0.001 * real'(pick(1, 9000)));
+    reg_reset_pulse(64.0);
+
+    // both resets, then an access in the first cycle after release
+    $display("resets: both resets at cycle %0d", cycle);
+    wait_cycles(800);
+    #(0.001 * real'(pick(1, 9000)));
+    reg_we   = 1'b0;
+    reg_addr = 8'(ADDR_ID);
+    both_reset_pulse(30.0, 0.0);
+    first_access(ADDR_ID);
+    wait_core_ready();
+    wait_cycles(800);
+    reg_we   = 1'b0;
+    reg_addr = 8'(ADDR_IRQ_MASK);
+    both_reset_pulse(55.0, 3.3);
+    first_access(ADDR_IRQ_MASK);
+    wait_core_ready();
+    traffic_off();
+    wait_quiet();
+
+    // rst_reg_n in each clk_reg cycle of a write
+    $display("resets: rst_reg_n sweep at cycle %0d", cycle);
+    for (int step = 0; step < 14; step++) begin
+      prior  = 4'(step + 1);
+      written = ~prior;
+      reg_write(ADDR_IRQ_MASK, {28'd0, prior});
+      model.irq_unsure = 1;
+      fork
+        reset_access(1'b1, ADDR_IRQ_MASK, {28'd0, written});
+      join_none
+      @(posedge reg_req);
+      #(real'(step) * reg_period_ns + 0.001 * real'(pick(100, 9900)));
+      reg_reset_pulse(30.0);
+      wait (reset_access_done);
+      @(posedge clk_reg);
+      mask_outcome(prior, written, $sformatf("rst_reg_n in cycle %0d of a write", step));
+      model.irq_unsure = 0;
+      wait_cycles(50);
+    end
+
+    // rst_core_n in each clk_core cycle of a write and of a read
+    $display("resets: rst_core_n sweep at cycle %0d", cycle);
+    for (int step = 0; step < 96; step++) begin
+      write   = step % 2 == 0;
+      prior  = 4'(step % 15 + 1);
+      written = ~prior;
+      reg_write(ADDR_IRQ_MASK, {28'd0, prior});
+      model.irq_unsure = 1;
+      fork
+        reset_access(write, ADDR_IRQ_MASK, {28'd0, written});
+      join_none
+      @(posedge reg_req);
+      #(real'(step) * period_ns + 0.001 * real'(pick(10, 1100)));
+      core_reset_pulse(30.0);
+      wait (reset_access_done);
+      if (reset_access_status != 0)
+        fail($sformatf("rst_core_n in cycle %0d: the register access was not acknowledged", step));
+      else if (!write && reset_access_data != {28'd0, prior} && reset_access_data != 32'd0)
+        fail($sformatf("rst_core_n in cycle %0d of a read: IRQ_MASK read %08h, expected %08h or 0",
+                       step, reset_access_data, prior));
+      wait_core_ready();
+      mask_outcome(4'd0, write ? written : 4'd0,
+                   $sformatf("rst_core_n in cycle %0d of a %s", step, write ? "write" : "read"));
+      model.irq_unsure = 0;
+    end
+
+    // both resets in each clk_reg cycle of a write: nothing is performed
+    $display("resets: both-reset sweep at cycle %0d", cycle);
+    for (int step = 0; step < 14; step++) begin
+      prior  = 4'(step + 2);
+      written = ~prior;
+      reg_write(ADDR_IRQ_MASK, {28'd0, prior});
+      model.irq_unsure = 1;
+      fork
+        reset_access(1'b1, ADDR_IRQ_MASK, {28'd0, written});
+      join_none
+      @(posedge reg_req);
+      #(real'(step) * reg_period_ns + 0.001 * real'(pick(100, 9900)));
+      both_reset_pulse(30.0, 0.0);
+      wait (reset_access_done);
+      wait_core_ready();
+      mask_outcome(4'd0, 4'd0, $sformatf("both resets in cycle %0d of a write", step));
+      model.irq_unsure = 0;
+    end
+
+    mix_on(40, 20);
+    wait_cycles(1000);
+    drain_and_check();
+  endtask
