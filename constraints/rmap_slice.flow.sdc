@@ -19,9 +19,9 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 # Mode
 # ------------------------------------------------------------------------------
 
-# scan_en and test_mode stay free here, so that the flow times the scan paths
-# at the functional clock and repairs their hold too. Sign-off holds them by
-# case analysis in each mode.
+# scan_en stays free here, so that the flow times the scan paths at the
+# functional clock and repairs their hold too. Sign-off holds it by case
+# analysis in each mode.
 
 # ------------------------------------------------------------------------------
 # Variation
@@ -38,11 +38,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 # Port environment
 # ------------------------------------------------------------------------------
 
-# The clock port gets no driving cell, so that the abstract's arcs do not
-# include the top's clock buffer a second time.
-set data_inputs [delete_from_list [all_inputs] [get_ports clk_core]]
-
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------
@@ -52,11 +48,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
+# Share of each cycle that the top keeps outside the slice
 set outside 550
 
 # Command port, west
-set command_inputs [get_ports {cmd_valid cmd_op* cmd_tag* cmd_page* cmd_pasid* cmd_mask* cmd_global
-                               cmd_owner* cmd_kind cmd_struct* cmd_field* slice_id* err_inject*}]
+set command_inputs  [get_ports {cmd_valid cmd_op* cmd_tag* cmd_page* cmd_pasid* cmd_mask* cmd_global
+                                cmd_owner* cmd_kind cmd_struct* cmd_field* slice_id* err_inject*}]
 set command_outputs [get_ports cmd_ready]
 
 set_input_delay  {*}$core_edge -max $outside $command_inputs

@@ -22,8 +22,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 # Scan shift is off in function
 set_case_analysis 0 [get_ports scan_en]
 
-# Test mode is off in function
-set_case_analysis 0 [get_ports test_mode]
+# test_mode reaches no logic in the slice, so it needs no case analysis here.
 
 # ------------------------------------------------------------------------------
 # Variation
@@ -40,11 +39,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
 # Port environment
 # ------------------------------------------------------------------------------
 
-# The clock port gets no driving cell, so that the abstract's arcs do not
-# include the top's clock buffer a second time.
-set data_inputs [delete_from_list [all_inputs] [get_ports clk_core]]
-
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ------------------------------------------------------------------------------
@@ -54,11 +49,12 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk_core]
 
+# Share of each cycle that the top keeps outside the slice
 set outside 550
 
 # Command port, west
-set command_inputs [get_ports {cmd_valid cmd_op* cmd_tag* cmd_page* cmd_pasid* cmd_mask* cmd_global
-                               cmd_owner* cmd_kind cmd_struct* cmd_field* slice_id* err_inject*}]
+set command_inputs  [get_ports {cmd_valid cmd_op* cmd_tag* cmd_page* cmd_pasid* cmd_mask* cmd_global
+                                cmd_owner* cmd_kind cmd_struct* cmd_field* slice_id* err_inject*}]
 set command_outputs [get_ports cmd_ready]
 
 set_input_delay  {*}$core_edge -max $outside $command_inputs

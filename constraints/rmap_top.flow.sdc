@@ -22,9 +22,14 @@ set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_reg}]
 # Mode
 # ------------------------------------------------------------------------------
 
-# scan_en and test_mode stay free here, so that the flow times the scan paths
-# at the functional clocks and repairs their hold too. Sign-off holds them by
-# case analysis in each mode.
+# scan_en stays free here, so that the flow times the scan paths at the
+# functional clocks and repairs their hold too. Sign-off holds it by case
+# analysis in each mode.
+
+# test_mode only holds the synchronized resets inactive, so no shift path
+# depends on its timing. Left free, it would start the whole reset network
+# at its port budget and reach the clk_reg outputs through the core bound.
+set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
 # Variation
@@ -123,11 +128,20 @@ set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
 # Raw resets
 # ------------------------------------------------------------------------------
 
-# The raw resets are asynchronous and enter only the reset synchronizers, so
-# they get a bound of one core period instead of an input delay.
 set raw_resets [get_ports {rst_core_n rst_reg_n}]
 
+# The raw resets are asynchronous and enter only the reset synchronizers, so
+# they get a bound of one core period instead of an input delay.
 set_max_delay $core_period -ignore_clock_latency -from $raw_resets
 
 # Hold has no meaning for an asynchronous input
 set_false_path -hold -from $raw_resets
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# scan_en changes only between shift and capture, and sign-off holds it
+# constant in both modes. Its tree is bounded by the 100 MHz shift period,
+# because one functional cycle cannot carry it across the die.
+set_max_delay 10000 -from [get_ports scan_en]

@@ -125,10 +125,10 @@ set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
 # Raw resets
 # ------------------------------------------------------------------------------
 
-# The raw resets are asynchronous and enter only the reset synchronizers, so
-# they get a bound of one core period instead of an input delay.
 set raw_resets [get_ports {rst_core_n rst_reg_n}]
 
+# The raw resets are asynchronous and enter only the reset synchronizers, so
+# they get a bound of one core period instead of an input delay.
 set_max_delay $core_period -ignore_clock_latency -from $raw_resets
 
 # Hold has no meaning for an asynchronous input

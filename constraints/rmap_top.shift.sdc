@@ -131,10 +131,10 @@ set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
 # Raw resets
 # ------------------------------------------------------------------------------
 
-# The raw resets are asynchronous and enter only the reset synchronizers, so
-# they keep the functional bound of 1111 ps instead of an input delay.
 set raw_resets [get_ports {rst_core_n rst_reg_n}]
 
+# The raw resets are asynchronous and enter only the reset synchronizers, so
+# they keep the functional bound of 1111 ps instead of an input delay.
 set_max_delay $crossing_bound -ignore_clock_latency -from $raw_resets
 
 # Hold has no meaning for an asynchronous input
