@@ -4,7 +4,7 @@
 // =============================================================================
 
 module rmap_slice #(
-  parameter HAZARD_DEPTH = 8
+  parameter HAZARD_DEPTH = 16
 ) (
   // Clock, reset and slice number
   input  wire        clk_core,
