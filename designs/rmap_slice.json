@@ -10,7 +10,7 @@
                          "+test=reset +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
                          "+test=reset +seed=2 +verilator+rand+reset+2 +verilator+seed+23",
                          "+test=random +seed=3", "+test=random +seed=4", "+test=random +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-                         "+test=findings"]},
+                         "+test=model_cases"]},
   "spec": "doc/interface.rst",
   "model": "tb/slice/rmap_slice_ref.sv",
   "macros": ["fakeram7_128x64"],

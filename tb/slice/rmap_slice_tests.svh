@@ -734,17 +734,17 @@
 
   task automatic test_random();
     start(28 + random_below(20));
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 8; phase++) begin
       gap_percent       = random_below(4) * 10;
       dep_stall_percent = random_below(5) * 20;
-      random_traffic(1200, random_below(256), 1 + random_below(phase % 2 ? 4 : 256), 2 + random_below(6),
+      random_traffic(1500, random_below(256), 1 + random_below(phase % 2 ? 4 : 256), 2 + random_below(6),
                      random_below(4), 25 + random_below(40));
       drain($sformatf("random phase %0d", phase));
     end
   endtask
 
   // ===========================================================================
-  // Run findings, cases from the pipeline model
+  // Run model_cases, cases from the pipeline model
   // ===========================================================================
 
   // Refills the free list to empty with single-record pages of the given
@@ -761,7 +761,7 @@
     end
   endtask
 
-  task automatic test_findings();
+  task automatic test_model_cases();
     bit [35:0] page;
     bit [35:0] page_b;
     int        first;
@@ -849,7 +849,7 @@
     tick(150);
     if (cycle - start_cycle >= 150 && accepted_total - first >= 144)
       fail("every command was accepted with dep_ held, cmd_ready never fell");
-    $display("findings: %0d of 144 commands accepted with dep_ held", accepted_total - first);
+    $display("model_cases: %0d of 144 commands accepted with dep_ held", accepted_total - first);
     dep_hold = 1'b0;
     drain("held dep");
 
@@ -863,7 +863,7 @@
         push_after(gap, lookup(page_at(bank ? 200 + gap : 80 + gap, 1, 20'h0), 20'h0, 4'(gap)));
         push(lookup(page, 20'h0, 4'(gap)));
         drain("bank conflict");
-        $display("findings: LOOKUP %0d idle cycles after an INSERT, %s bank, latency %0d",
+        $display("model_cases: LOOKUP %0d idle cycles after an INSERT, %s bank, latency %0d",
                  gap, bank ? "other" : "same",
                  result_edge[first + 1] - accept_edge[first + 1]);
       end
@@ -881,7 +881,7 @@
       "hazard":   slice_id = 2'd0;
       "full":     slice_id = 2'd2;
       "ecc":      slice_id = 2'd1;
-      "findings": slice_id = 2'd2;
+      "model_cases": slice_id = 2'd2;
       default:    slice_id = 2'(seed);
     endcase
     case (name)
@@ -893,7 +893,7 @@
       "ecc":      test_ecc();
       "reset":    test_reset();
       "random":   test_random();
-      "findings": test_findings();
+      "model_cases": test_model_cases();
       default: begin
         fail($sformatf("unknown test %s", name));
         finish_run();
