@@ -682,7 +682,12 @@ that clk_core has already performed is acknowledged normally.
 A reset of clk_reg alone clears reg_ack and the handshake state on the
 clk_reg side. It has no other effect. An access in flight when rst_reg_n is
 asserted is performed once or not at all, with the address and data that were
-captured for it, and is not acknowledged. reg_irq is low during the reset and
+captured for it. The clk_reg side enters reset at the second clk_reg edge at
+which rst_reg_n is low. Until then reg_ack can still rise, once, for an
+access that clk_core had already acknowledged; the requester, which is reset
+by the same signal, must ignore reg_ack from the assertion of rst_reg_n until
+reg_ack has been low for one edge after the release. After that, no access
+from before the reset is acknowledged. reg_irq is low during the reset and
 shows IRQ_STATUS AND IRQ_MASK again two clk_reg edges after release.
 
 12.3 Both resets
