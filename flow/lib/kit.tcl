@@ -62,3 +62,20 @@ proc kit_macro_lef {name} {
 proc kit_macro_lib {name} {
   return $::kit_dir/lib/NLDM/$name.lib
 }
+
+# OpenSTA keeps one library of a name, so each corner reads a renamed copy.
+proc kit_macro_corner_lib {name corner} {
+  set copy_dir $::env(BUILD_DIR)/libs
+  file mkdir $copy_dir
+  set copy $copy_dir/${name}_$corner.lib
+  set channel [open [kit_macro_lib $name]]
+  set text [read $channel]
+  close $channel
+  if {![regsub {library\s*\(\s*([A-Za-z0-9_]+)\s*\)} $text "library (\\1_$corner)" text]} {
+    error "kit: no library name in [kit_macro_lib $name]"
+  }
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}

@@ -40,9 +40,11 @@ hierarchy -check -top $design
 # The clock gates are instantiated by hand and must survive flattening.
 setattr -set keep 1 rmap_icg/t:ICG*
 
-synth -top $design -flatten -noabc -run :fine
-rename -wire
-synth -top $design -flatten -noabc -run fine:check
+synth -top $design -flatten -noabc
+
+# Registers are named after the signal they hold, before mapping gives
+# them numbers.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 opt -purge
 
 # ------------------------------------------------------------------------------

@@ -3,8 +3,9 @@
 # Implementation settings of rmap_slice
 # ==============================================================================
 
-set design  rmap_slice
-set macros  {fakeram7_128x64}
+set design       rmap_slice
+set macros       {fakeram7_128x64}
+set hard_blocks  {}
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -30,9 +31,16 @@ set macro_halo        1.0
 set bank_channel      10.0
 set band_fraction     [expr {1.0 / 3.0}]
 
-set pins_west         {cmd_* slice_id* err_inject*}
-set pins_east         {res_* dep_* err_corrected* err_uncorrectable*}
-set pins_south        {clk_core rst_core_n scan_* test_mode}
+set index_macro_pattern  {u_index_w([0-9]+)_b([0-9]+)}
+set table_macro_pattern  {u_deptab_b([0-9]+)}
+
+set pin_sides {
+  left    {cmd_* slice_id* err_inject*}
+  right   {res_* dep_* err_corrected* err_uncorrectable*}
+  bottom  {clk_core rst_core_n scan_* test_mode}
+}
+set pin_layer_h       M4
+set pin_layer_v       M5
 
 set pdn_m5_width      0.12
 set pdn_m5_spacing    0.072
@@ -46,15 +54,50 @@ set pdn_m6_pitch      5.4
 # ------------------------------------------------------------------------------
 
 set place_vts         {LVT RVT SLVT}
+set place_dont_use    {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+set slvt_cells        *_ASAP7_75t_SL
 set place_density     0.62
+set memory_gate_cell  ICGx4_ASAP7_75t_L
 set slvt_limit        0.32
+set place_repair    1
 set setup_margin_ps   0
 set hold_margin_ps    10
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set clock_root_buffer       BUFx12_ASAP7_75t_L
+set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size      20
+set clock_cluster_diameter  40
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_chains [list clk_core "scan_in\[$chain\]" "scan_out\[$chain\]"]
+}
+set scan_sync_first   {*.meta_reg}
 
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
+set clock_wire_layer  M5
 set route_bottom      M2
 set route_top         M6
 set clock_bottom      M4
+set route_adjustment  0.25
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set fill_cells        {}
+foreach vt $place_vts {
+  lappend fill_cells FILLER_ASAP7_75t_$kit_vt_tag($vt) FILLERxp5_ASAP7_75t_$kit_vt_tag($vt)
+}
+set gds_allow_empty   {fakeram.*}

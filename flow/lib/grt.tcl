@@ -1,0 +1,45 @@
+# ==============================================================================
+# grt.tcl
+# Global routing with incremental repair
+# ==============================================================================
+
+source $::env(FLOW_DIR)/lib/open.tcl
+
+read_db $build_dir/cts.odb
+read_constraints 1
+restrict_cells 0
+
+set_routing_layers -signal $route_bottom-$route_top -clock $clock_bottom-$route_top
+set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
+
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+# ------------------------------------------------------------------------------
+# Repair on routed parasitics
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+restrict_cells 1
+repair_timing -setup -setup_margin $setup_margin_ps
+restrict_cells 0
+repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -format full_clock_expanded > $build_dir/reports/grt_setup.txt
+report_checks -path_delay min -format full_clock_expanded > $build_dir/reports/grt_hold.txt
+set summary_stage grt
+source $::env(FLOW_DIR)/lib/report_place.tcl
+
+save_stage grt
