@@ -107,3 +107,16 @@ views-rmap_slice: $(SLICE_VIEW_STAGE)-rmap_slice
 	  $(call flow_tcl,rmap_slice) flow/lib/views.tcl flow/lib/views.sh -- \
 	  env $(call flow_env,rmap_slice) VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 	  flow/lib/views.sh $(OPENROAD) $(NUM_THREADS)
+
+# ------------------------------------------------------------------------------
+# Layout picture of a stage, PICTURE_STAGE (default place)
+# ------------------------------------------------------------------------------
+
+PICTURE_STAGE ?= place
+
+.PHONY: picture-rmap_slice picture-rmap_top
+picture-rmap_slice picture-rmap_top: picture-%:
+	env ODB=$(FLOW_BUILD)/$*/$(PICTURE_STAGE).odb BOXES=$(FLOW_BUILD)/$*/reports/$(PICTURE_STAGE).boxes \
+	  $(OPENROAD) -exit -no_init flow/lib/picture_boxes.tcl > $(FLOW_BUILD)/$*/logs/picture.log 2>&1
+	klayout -zz -rd boxes=$(FLOW_BUILD)/$*/reports/$(PICTURE_STAGE).boxes \
+	  -rd out=$(FLOW_BUILD)/$*/reports/$(PICTURE_STAGE).png -r flow/lib/picture.py
