@@ -36,5 +36,7 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
+views: views-rmap_slice
+
 clean:
 	rm -rf $(BUILD)/rmap_slice $(BUILD)/rmap_top $(BUILD)/signoff

@@ -1,0 +1,149 @@
+==========================
+Egret-RMAP run log
+==========================
+
+1 Runs
+======
+
+Every implementation run that decided something is listed in Table 1, the
+failed ones too. WNS and TNS are setup at the slow corner (SS, 0.63 V, 100 C)
+with ideal clocks, 5% OCV and 30 ps uncertainty, read after placement from
+the worse of the two loaded corners. Cells are placed standard cells without
+tap, fill and decap cells. Overflow is the global placer's routing estimate.
+Hold, DRC and the routed figures are given only where the run reached that
+stage. The records of section 2 give the causes and fixes.
+
+Table 1. Runs.
+
+===== ========== ========== ============= ========= ========== ======== ========= ====== ======= ==========
+Run   Level      Stage      HAZARD_DEPTH  WNS (ps)  TNS (ps)   Hold     Overflow  DRC    Cells   Area (um2)
+===== ========== ========== ============= ========= ========== ======== ========= ====== ======= ==========
+S1    rmap_slice place      8             -161.5    -27,235    --       0         --     18,628  --
+S2    rmap_slice place      8             -125.2    -30,600    --       0         --     18,052  --
+S3    rmap_slice place      8             -127.3    -5,996     --       0         --     18,016  2,813
+S4    rmap_slice place      8             -139.9    -434       --       failed    --     17,628  --
+S5    rmap_slice cts        8             --        --         failed   --        --     --      --
+S6    rmap_slice finish     8             -4.3      -12.1      +10.0    0         0      17,681  2,748
+S7    rmap_slice place      16            -6.6      -101       --       0.19      --     19,399  3,089
+T1    rmap_top   place      --            -3,425    -1,838,276 --       0.40      --     47,546  8,124
+T2    rmap_top   place      --            -34.4     -108       --       1.87      --     30,883  5,919
+T3    rmap_top   place      --            -39.4     -323       --       0.89      --     30,909  5,926
+===== ========== ========== ============= ========= ========== ======== ========= ====== ======= ==========
+
+S1 to S5 and T1 ran on RTL that was still being written. S6 went on through
+clock tree (21,139 cells, 2,813 hold buffers), global route (overflow 0, WNS
+-0.34 ps, hold +10.0 ps) and detailed route (0 violations, 0 antenna
+violations) to a GDS, on the RTL of that time, which has since changed. S7
+and T3 are the trial placement of the current RTL (section 2.1). The hold
+figure of S6 is at the fast corner after global route.
+
+2 Records
+=========
+
+2.1 Trial placement
+-------------------
+
+The first placement of the complete RTL, with scan flops, clock gates, 5% OCV
+and 30 ps uncertainty from the start, is within 5% of the period at both
+levels. The pictures are runs/rmap_slice_place.png and
+runs/rmap_top_place.png.
+
+Table 2 compares the slice at the two hazard-table depths that were placed
+with the same flow scripts (runs S6 and S7).
+
+Table 2. Slice size against HAZARD_DEPTH.
+
+============= =========== ============ ============ =========
+HAZARD_DEPTH  Synth cells Placed cells WNS (ps)     Core util
+============= =========== ============ ============ =========
+8             17,218      17,681       -4.3         55.2%
+16            18,883      19,399       -6.6         55.2%
+============= =========== ============ ============ =========
+
+The placed slice stays below the planned 24,000 at every legal depth, so
+HAZARD_DEPTH is 16, the depth that comes nearest. The clock tree and the
+hold buffers at the SRAM inputs add about 3,400 cells at depth 8 (run S6),
+which puts the routed slice near 22,800 at depth 16. Function was neither
+padded nor cut to reach the plan. The top's own logic places at 30,909
+cells against the planned 16,000. Most of it is set by the specification:
+the three 16-record flip-flop FIFOs ahead of the patch queues alone hold
+3,360 flip-flops of the top's 10,276. The count is inside the 1.5 times
+32,000 that the size check allows.
+
+The worst slice path after placement (S7) runs from the P4 set register into
+the free-list map:
+
+::
+
+   Startpoint: p4_set[1]_reg (rising edge-triggered flip-flop clocked by clk_core)
+   Endpoint: u_free_list.map[222]_reg
+                                  1051.83   data arrival time
+                                    -6.58   slack (VIOLATED)
+
+The worst top path (T3) starts at the pcie_req_last input, whose 600 ps
+budget leaves little for the occupancy logic that decides the intake's
+ready register:
+
+::
+
+   600.00  600.00 v input external delay
+   605.05 v pcie_req_last (in)
+   823.15 v _41894_/Y (MAJx2_ASAP7_75t_SL)
+   1078.90 ^ u_intake.ready_pin_reg/D (SDFHx1_ASAP7_75t_L)
+   -39.39   slack (VIOLATED)
+
+Both are inside the target of -55 ps. The top path is the first to fix in
+the RTL, by registering pcie_req_last before the occupancy count. In T3 the
+top's logic fills the central channels and the east strip, and the routing
+estimate overflows in 41 tiles (0.89). Fences for the west and east strips
+and the register block are not yet in the floorplan, and the top has not
+been taken past placement.
+
+2.2 Reset gating through the slice
+----------------------------------
+
+Runs S1 to S4 failed timing on paths from the rst_core_n input straight to
+the cmd_ready, res_valid and dep_valid outputs, because the RTL gated those
+outputs with the reset. With 550 ps of partition budget outside the slice on
+each side, no path from an input to an output can fit the period:
+
+::
+
+   550.00  550.00 v input external delay
+   572.60 v rst_core_n (in)
+   658.29 v cmd_ready (out)
+   -127.29   slack (VIOLATED)
+
+The slice now drives those outputs from registers that take their reset
+value at the first edge with rst_core_n low, and the top gates its own side
+of each slice port with its synchronized reset. The specification's section
+7 states the rule. WNS went from -139.9 ps (S4) to -4.3 ps (S6).
+
+2.3 Top crossing paths in the flow constraints
+----------------------------------------------
+
+In T1, test_mode, left free in the flow SDC, started the whole reset network
+at its port budget and reached reg_ack and reg_irq under the 1.111 ns
+crossing bound against their 4 ns output delay, which cannot pass (-3,425 ps).
+The flow SDC now holds test_mode at 0 and bounds scan_en by the 10 ns shift
+period, and TNS fell from -1,838,276 ps to -87,287 ps on the same database.
+Sign-off reads the mode SDCs, not the flow SDC.
+
+2.4 Clock gates in front of the macros
+--------------------------------------
+
+S5 stopped in clock-tree synthesis. The wrapper's ICGx1 drove the macro's
+25 fF clock pin with a 380 ps edge, and without insertion delay the gated
+branches ran about 150 ps late, so hold repair ran out of buffers (RSZ-0060
+after 4,219). The place stage now sizes each gate that feeds a macro to
+ICGx4 and places it beside the macro's clock pin, and the tree keeps its
+default insertion delay. S6 then built its tree with 2,813 hold buffers
+against the 1,500 of the plan.
+
+3 Not run
+=========
+
+No level has been taken through a whole sign-off run. The top has not been
+taken past placement, and the slice's routed run (S6) is of older RTL. The
+static IR drop, the scan shift simulation, the four-state simulation and
+flat timing across the hierarchy have not been run.
