@@ -863,6 +863,62 @@ if {$stitched == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Supplies and macro legality
+# ------------------------------------------------------------------------------
+
+# Every supply pin of every instance sits on a supply net of its own kind.
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected] == 0} {
+  report PASS supplies "every supply pin of [llength [$block getInsts]] instances is on a supply net"
+} else {
+  report FAIL supplies "[llength $unconnected] supply pins on no supply net, first [lindex $unconnected 0]"
+}
+
+# Macros are fixed, inside the core, on the manufacturing grid and apart.
+set grid [expr {int(round([[$db getTech] getManufacturingGrid]))}]
+if {$grid < 1} {
+  set grid 1
+}
+set illegal {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set name [$macro getName]
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend illegal "$name is [$macro getPlacementStatus]"
+  }
+  lassign [box_um $box] x0 y0 x1 y1
+  if {$x0 < $core_x0 - 1e-6 || $y0 < $core_y0 - 1e-6 || $x1 > $core_x1 + 1e-6 || $y1 > $core_y1 + 1e-6} {
+    lappend illegal "$name outside the core"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    lappend illegal "$name off the manufacturing grid"
+  }
+  foreach other $macros {
+    if {$other ne $macro && [string compare [$other getName] $name] > 0
+        && [overlap [box_um $box] [box_um [$other getBBox]]]} {
+      lappend illegal "$name overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $illegal] == 0} {
+  report PASS legality "[llength $macros] macros fixed, inside the core, on grid, apart"
+} else {
+  report FAIL legality "[join [lrange $illegal 0 5] {; }]"
+}
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 

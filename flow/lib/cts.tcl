@@ -33,6 +33,9 @@ repair_timing -hold -hold_margin $hold_margin_ps -allow_setup_violations
 detailed_placement
 check_placement -verbose
 
+# Tree and repair buffers join the supply nets
+global_connect
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

@@ -88,6 +88,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Repair buffers join the supply nets
+global_connect
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
