@@ -675,6 +675,48 @@
     push(lookup(page_q, 20'h0, 4'd9));
     drain("after insert recovery");
     check_counts("insert meets uncorrectable entry");
+
+    // Uncorrectable head record met while the hit buffer is at its fullest
+    // and MARKs wait at the port. The MARK that the recovery finishes first
+    // carries the FLUSH, so it adds two items on a reservation of one. The
+    // reset before each pass returns the buffer to its first place, and the
+    // leading MARKs then move the place at which this happens through all
+    // ten. The chain ahead of the bad one sets when the walker meets it.
+    for (int pass = 0; pass < 30; pass++) begin
+      bit [35:0] page_a = page_at(180, 1, 20'h0);
+      bit [35:0] page_b = page_at(181, 1, 20'h0);
+      start(28);
+      for (int i = 0; i < pass % 10; i++) push(mark(4'(i)));
+      build_chain(page_a, 20'h0, pass < 10 ? 3 : 5);
+      build_chain(page_b, 20'h0, 1);
+      for (int i = 0; i < 12; i++) push(insert_random(page_at(190 + i, 1, 20'h0), 20'h0));
+      drain("full buffer setup");
+      err_inject <= 3'b110;
+      tick(4);
+      push(insert_random(page_b, 20'h0));
+      drain("full buffer bad head");
+      err_inject <= 3'd0;
+      tick(4);
+
+      flushes  = flush_count;
+      dep_hold = 1'b1;
+      push(lookup(page_a, 20'h0, 4'd1));
+      if (pass >= 10 && pass < 20) begin
+        push(mark(4'd14));
+        push(mark(4'd15));
+      end
+      push(lookup(page_b, 20'h0, 4'd2));
+      for (int i = 0; i < 12; i++) push(lookup(page_at(190 + i, 1, 20'h0), 20'h0, 4'(i)));
+      for (int i = 0; i < 12; i++) push(mark(4'(i)));
+      tick(60);
+      if (pass >= 20) dep_stall_percent = 50;
+      dep_hold = 1'b0;
+      drain("full buffer recovery");
+      dep_stall_percent = 0;
+      if (flush_count != flushes + 1)
+        fail($sformatf("%0d FLUSH records for one uncorrectable record", flush_count - flushes));
+      check_counts("uncorrectable record at a full hit buffer");
+    end
   endtask
 
   // ===========================================================================
