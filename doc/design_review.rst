@@ -45,7 +45,7 @@ Table 1. Findings on the plan.
      - Tag is {round, slot}. One MARK(round 1) after the last of the three
        round-0 ACKs, through every insert queue. Slot freed after the three
        round-1 ACKs.
-     - top:race; messages model, ownership invariant
+     - top:race; messages model, check "completion leaves while an owner may use a translation of its range"
    * - R2
      - LOOKUP(X), MARK, LOOKUP(X) in one slice: the second LOOKUP read the
        set before the first cleared it, both hit, the chain was walked twice
@@ -53,7 +53,7 @@ Table 1. Findings on the plan.
      - serious
      - Index writes forwarded to younger commands of the same set at P4 for
        three cycles.
-     - slice:same_set; pipeline model, single-hit invariant
+     - slice:same_set; pipeline model, check "two lookups of one page both hit"
    * - R3
      - With a wait on any pending write of a set, 16 INSERTs of one page took
        80 cycles; with a fixed bubble after each write, 512 INSERTs took about
@@ -75,13 +75,13 @@ Table 1. Findings on the plan.
        behind a full slice, the slice behind the owner's full patch queue.
      - serious
      - Owner rule: records are taken while the owner waits on own_ins.
-     - top:owners; messages model, deadlock check
+     - top:owners; messages model, invariant "no deadlock"
    * - R6
      - Moving a slice's dep\_ only when all three lane arbiters granted its
        MARK together could lock the round-robin pointers.
      - moderate
      - Each lane takes a MARK or FLUSH on its own.
-     - top:workload; top:overlap
+     - top:workload; top:overlap; messages model (lanes take each MARK on their own)
    * - R7
      - lookup_cycles and insert_cycles asked for more distinct sets than a
        slice has, and walk_cycles measured through the skid buffer read 1.
@@ -115,7 +115,7 @@ Table 1. Findings on the plan.
      - serious
      - FLUSH to each owner after rst_core_n, INSERTs dropped until
        FLUSH_ACK, pcie_req_ready low until all three.
-     - top:flush; top:resets; messages model, reset rule
+     - top:flush; top:resets; messages model, checks "ACK for a free slot" and "FLUSH_ACK that the top does not expect"
    * - R12
      - rst_core_n falling while clk_reg captured read data gave a mix of
        bits; rst_reg_n falling after the request was synchronized made the
@@ -159,7 +159,7 @@ Table 1. Findings on the plan.
      - moderate
      - A bank pair's address and data nets are driven once. HAZARD_DEPTH set
        from the placed count.
-     - slice placement run (cell census)
+     - trial placement, runs S6 and S7 (cell census)
    * - R18
      - Owners cannot all acknowledge in the cycle after a fence, since the
        three ACKs share own_ins.
