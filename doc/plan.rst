@@ -227,6 +227,29 @@ slice (about 75) west to east, and the insert bus (about 95) and the slot and
 done strobes east to west, about 310 wires against 448 tracks. The central
 channel carries the rest.
 
+5.3 Sizes from the first synthesis
+----------------------------------
+
+Table 4 gives the outlines that follow from the first synthesis of the
+complete RTL (runs S7 and T3 of the run log). The slice core is sized so that
+cells, taps and macros fill 54% of it at the floorplan. The top's height is
+the slice array plus a south strip of 8 um for the register block, and its
+width is twice its height, which leaves strips of about 55 um on the west
+and east for the intake and the owner logic.
+
+Table 4. Outlines.
+
+========== ============ ================== ================= ===============
+Level      Synth cells  Cell area (um2)    Outline (um)      Check
+========== ============ ================== ================= ===============
+rmap_slice 18,883       3,089 placed       130.84 x 87.21    1.500:1, 54.6%
+rmap_top   29,181       5,926 placed       401.22 x 200.61   2.000:1
+========== ============ ================== ================= ===============
+
+The channels between the slices are drawn at 11.85 um and come out at 11.81
+um once the slices are snapped to the track grid. The M6 band of the slice
+runs from 29.37 to 57.72 um, a third of the core height.
+
 6 Size
 ======
 
@@ -235,6 +258,14 @@ the top's own logic, counted as placed standard cells without fill, decap and
 tap cells. About 1,500 of a slice's and 2,000 of the top's are hold buffers
 at SRAM inputs. HAZARD_DEPTH is set within 4 to 16 to bring the placed slice
 nearest 24,000. SLVT is at most 32% of the instances at each level.
+
+The slice places at 17,681 cells with HAZARD_DEPTH 8 and 19,399 with 16, so
+HAZARD_DEPTH is 16. The clock tree and hold buffers add about 3,400 more. The
+top's own logic places at 30,909 cells, about twice the plan, because the
+specification fixes most of its storage: three 16-record flip-flop FIFOs of
+70 bits ahead of the patch queues, the lanes' command and insert queues, the
+slot tables and the registered pins. No function was added or removed to
+move either figure.
 
 7 Power
 =======
@@ -255,7 +286,7 @@ at every M9 strap under its 16 um pad.
 Ports are budgeted from the mean clock arrival at their registers. Table 4
 gives the budgets in function. In shift every port has 40% of its clock.
 
-Table 4. Port budgets in function.
+Table 5. Port budgets in function.
 
 =============== ========================= ============================================
 Ports           Outside                   Left inside, with 30 ps uncertainty

@@ -99,6 +99,21 @@ estimate overflows in 41 tiles (0.89). Fences for the west and east strips
 and the register block are not yet in the floorplan, and the top has not
 been taken past placement.
 
+The hit-heavy run of the slice testbench (``make bench-depth``, the hazard
+run with dep\_ stalls) was built at three depths. Table 3 gives its cycle
+counts. Only the hit-heavy part moves with the depth, as the specification
+allows. The misses behind stalled hits and the final sweep do not.
+
+Table 3. Hit-heavy run against HAZARD_DEPTH.
+
+============= ========================== ========== ===========
+HAZARD_DEPTH  Misses behind stalled hits Hit-heavy  Final sweep
+============= ========================== ========== ===========
+4             1,024                      1,116      256
+8             1,024                      1,088      256
+16            1,024                      1,013      256
+============= ========================== ========== ===========
+
 2.2 Reset gating through the slice
 ----------------------------------
 
