@@ -283,7 +283,7 @@ at every M9 strap under its 16 um pad.
 8 Timing budgets
 ================
 
-Ports are budgeted from the mean clock arrival at their registers. Table 4
+Ports are budgeted from the mean clock arrival at their registers. Table 5
 gives the budgets in function. In shift every port has 40% of its clock.
 
 Table 5. Port budgets in function.
