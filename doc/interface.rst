@@ -694,8 +694,10 @@ shows IRQ_STATUS AND IRQ_MASK again two clk_reg edges after release.
 ----------------
 
 Both resets together clear both sides. An access in flight is performed once
-or not at all, on the registers' values before or after their reset, and is
-not acknowledged.
+or not at all, on the registers' values before or after their reset. reg_ack
+behaves as in section 12.2: it can rise once before the clk_reg side enters
+reset, and the requester ignores it until it has been low for one edge after
+the release.
 
 13 Figures
 ==========

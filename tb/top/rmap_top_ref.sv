@@ -90,6 +90,7 @@ package rmap_top_ref_pkg;
     bit        must_full;
     bit        maybe_full;
     bit        maybe_lost;
+    bit        stays_unsent;
   } dependent_t;
 
   typedef struct packed {
@@ -97,6 +98,13 @@ package rmap_top_ref_pkg;
     int         lane;
     dependent_t dep;
   } found_t;
+
+  typedef struct packed {
+    int         lane;
+    bit         as_found;
+    bit         counted;
+    dependent_t dep;
+  } taken_t;
 
   // ===========================================================================
   // Address and hash rules
@@ -184,6 +192,7 @@ package rmap_top_ref_pkg;
     bit [2:0]   lane_fence0[SLOTS];
     bit [2:0]   lane_fence1[SLOTS];
     found_t     deferred[$];
+    taken_t     swappable[$];
 
     dependent_t deps[$];
     int         next_seq;
@@ -254,6 +263,7 @@ package rmap_top_ref_pkg;
       open_ids.delete();
       pending.delete();
       deferred.delete();
+      swappable.delete();
       deps.delete();
       for (int s = 0; s < SLOTS; s++) begin
         slot_req[s]    = -1;
@@ -480,17 +490,53 @@ package rmap_top_ref_pkg;
       endcase
     endfunction
 
+    function bit same_port_record(int lane, dependent_t dep, bit [15:0] structure, bit [11:0] field,
+                                  bit [35:0] page);
+      return dep.owner == lane && dep.structure == structure && dep.field == field && dep.page == page;
+    endfunction
+
+    function bit may_return(dependent_t dep);
+      return dep.must_reject || dep.maybe_reject || dep.must_full || dep.maybe_full;
+    endfunction
+
+    // A found record must lie in the range of the request in its slot and
+    // arrive ahead of that slot's round-0 FENCE. A slot that no FENCE has
+    // bound yet holds one of the oldest waiting requests, one for each such slot.
+    function bit slot_may_find(int lane, bit [3:0] tag, dependent_t dep);
+      int slot;
+      int unbound;
+      slot = int'(tag[2:0]);
+      if (tag[3]) return 0;
+      if (slot_req[slot] >= 0)
+        return covers(requests[slot_req[slot]].range, dep.page, dep.pasid) && !lane_fence0[slot][lane];
+      unbound = 0;
+      for (int n = 0; n < SLOTS; n++) if (slot_req[n] < 0) unbound++;
+      foreach (pending[i])
+        if (i < unbound && covers(requests[pending[i]].range, dep.page, dep.pasid)) return 1;
+      return 0;
+    endfunction
+
+    // A POISON with tag 0 is either a returned insert or a record found by
+    // slot 0, and equal records can stand for any of several dependents. A
+    // record is taken as found while that is still possible, newest first as
+    // a chain is sent. When a later equal record then fits no dependent, the
+    // two readings are exchanged, since the owner cannot tell them apart.
     function void on_dependent_record(int lane, bit [79:0] data);
-      bit        poison;
-      bit [3:0]  tag;
-      bit [15:0] structure;
-      bit [11:0] field;
-      bit [35:0] page;
-      int        best;
-      int        best_class;
-      int        found_candidates;
+      bit         poison;
+      bit [3:0]   tag;
+      bit [15:0]  structure;
+      bit [11:0]  field;
+      bit [35:0]  page;
+      bit         returnable;
+      int         found;
+      int         found_loose;
+      int         returned;
+      int         entries;
+      bit [19:0]  entry_pasid;
+      bit         continues;
+      bit         best_continues;
+      int         slice;
       dependent_t dep;
-    int candidate;
 
       poison    = data[0];
       if (trace_on && data[69:34] == trace_page)
@@ -502,72 +548,69 @@ package rmap_top_ref_pkg;
       if (data[79:70] != 0)
         fail($sformatf("lane %0d %s record has nonzero bits 79:70 (%020h)", lane,
                        poison ? "POISON" : "PATCH", data));
+      returnable = poison && tag == 0;
 
-      // class 1: returned insert, class 2: found by a request, class 3: either
-      best             = -1;
-      best_class       = 0;
-      found_candidates = 0;
+      // candidates
+      found          = -1;
+      found_loose    = -1;
+      returned       = -1;
+      entries        = 0;
+      best_continues = 0;
       foreach (deps[i]) begin
-        if (deps[i].owner != lane || deps[i].structure != structure ||
-            deps[i].field != field || deps[i].page != page) continue;
-        candidate = 0;
-        if (!poison) begin
-          if (deps[i].kind == REC_PATCH && possibly_stored(deps[i])) candidate = 2;
-        end else if (tag != 0) begin
-          if (deps[i].kind == REC_POISON && possibly_stored(deps[i])) candidate = 2;
-        end else begin
-          if (deps[i].must_reject || deps[i].must_full) candidate = 1;
-          else if (deps[i].maybe_reject || deps[i].maybe_full) candidate = 3;
-          else if (deps[i].kind == REC_POISON) candidate = 2;
+        if (!same_port_record(lane, deps[i], structure, field, page)) continue;
+        if (returnable && may_return(deps[i])) begin
+          if (returned < 0 ||
+              (deps[i].must_reject || deps[i].must_full) && !(deps[returned].must_reject || deps[returned].must_full))
+            returned = i;
         end
-        if (candidate == 0) continue;
-        if (candidate == 2) found_candidates++;
-        // returned inserts leave oldest first, chains newest first, and of
-        // equal records a surely stored one is taken before a maybe rejected one
-        if (best < 0 || rank(candidate) < rank(best_class) ||
-            (candidate == best_class && candidate == 2 &&
-             (surely_stored(deps[i]) || !surely_stored(deps[best])))) begin
-          best       = i;
-          best_class = candidate;
+        if (deps[i].kind != poison || !possibly_stored(deps[i])) continue;
+        if (found_loose < 0 || deps[i].seq > deps[found_loose].seq) found_loose = i;
+        if (!slot_may_find(lane, tag, deps[i])) continue;
+        if (entries == 0 || deps[i].pasid != entry_pasid) entries++;
+        entry_pasid = deps[i].pasid;
+        slice     = deps[i].slice;
+        continues = chain_valid[lane][slice] && chain_tag[lane][slice] == int'(tag) &&
+                    chain_page[lane][slice] == deps[i].page && chain_pasid[lane][slice] == deps[i].pasid &&
+                    chain_seq[lane][slice] > deps[i].seq;
+        if (found < 0 || continues && !best_continues ||
+            continues == best_continues && deps[i].seq > deps[found].seq) begin
+          found          = i;
+          best_continues = continues;
         end
       end
 
-      // A POISON with tag 0 that could also be found by slot 0: a found record
-      // must arrive before that slot's FENCE, so it is taken first while it can.
-      if (poison && tag == 0 && best >= 0 && best_class != 2 && found_candidates > 0 &&
-          (slot_req[0] >= 0 ? !lane_fence0[0][lane] : pending.size() > 0)) begin
-        foreach (deps[i]) begin
-          if (deps[i].owner != lane || deps[i].structure != structure ||
-              deps[i].field != field || deps[i].page != page) continue;
-          if (deps[i].kind != REC_POISON || !possibly_stored(deps[i]) ||
-              deps[i].maybe_reject || deps[i].maybe_full) continue;
-          best       = i;
-          best_class = 2;
-        end
+      // returned insert, also while slot 0 is unbound, since its range is unknown
+      if (returned >= 0 && (found < 0 || slot_req[0] < 0)) begin
+        if (found >= 0 || found_loose >= 0) remember(lane, 1'b0, 1'b0, deps[returned]);
+        take_returned(returned);
+        return;
       end
 
-      if (best < 0) begin
+      // exchange with an earlier equal record of the other reading, when
+      // this one fits no dependent or would put its chain out of order
+      if (returnable && found < 0 && exchange(lane, structure, field, page, found_loose)) return;
+      if (returnable && found >= 0 && chain_out_of_order(lane, int'(tag), deps[found]) &&
+          exchange(lane, structure, field, page, found)) return;
+
+      if (found < 0) found = found_loose;
+      if (found < 0) begin
         fail($sformatf("lane %0d %s tag %0h structure %04h field %03h page %09h matches no live dependent",
                        lane, poison ? "POISON" : "PATCH", tag, structure, field, page));
         return;
       end
 
-      dep = deps[best];
-      deps.delete(best);
-
-      if (best_class == 1 || best_class == 3) begin
-        poison_records++;
-        if (dep.maybe_reject && !dep.maybe_full && !dep.must_full && dep.kind == REC_PATCH)
-          count(ADDR_REJECTS, 1, 0);
-        return;
-      end
-
       // found by the request in the tag's slot
+      dep = deps[found];
+      deps.delete(found);
       found_records++;
-      if (dep.maybe_reject) count(ADDR_REJECTS, 0, -1);
+      if (dep.maybe_reject && returned < 0) count(ADDR_REJECTS, 0, -1);
+      if (dep.maybe_reject || dep.maybe_full) remember(lane, 1'b1, dep.maybe_reject && returned < 0, dep);
       if (tag[3])
         fail($sformatf("lane %0d record of %s carries round 1 in tag %0h", lane, dep_text(dep), tag));
-      check_chain(lane, int'(tag), dep, found_candidates > 1);
+      if (dep.stays_unsent)
+        fail($sformatf("lane %0d record of %s was sent by a command that met an uncorrectable word in its set",
+                       lane, dep_text(dep)));
+      if (returned < 0) check_chain(lane, int'(tag), dep, entries > 1);
       if (slot_req[tag[2:0]] < 0) begin
         deferred.push_back('{slot: int'(tag[2:0]), lane: lane, dep: dep});
         return;
@@ -575,13 +618,53 @@ package rmap_top_ref_pkg;
       check_found(int'(tag[2:0]), lane, dep);
     endfunction
 
-    function int rank(int candidate_class);
-      case (candidate_class)
-        1: return 0;
-        3: return 1;
-        2: return 2;
-        default: return 3;
-      endcase
+    function bit chain_out_of_order(int lane, int tag, dependent_t dep);
+      int slice;
+      slice = dep.slice;
+      return chain_valid[lane][slice] && chain_tag[lane][slice] == tag && !chain_skip[lane][slice] &&
+             chain_page[lane][slice] == dep.page && chain_pasid[lane][slice] == dep.pasid &&
+             chain_seq[lane][slice] <= dep.seq;
+    endfunction
+
+    function void remember(int lane, bit as_found, bit counted, dependent_t dep);
+      swappable.push_back('{lane: lane, as_found: as_found, counted: counted, dep: dep});
+      if (swappable.size() > 64) void'(swappable.pop_front());
+    endfunction
+
+    // The live dependent (the one given, when given) takes the earlier
+    // record's place as found, and this record is the returned insert.
+    function bit exchange(int lane, bit [15:0] structure, bit [11:0] field, bit [35:0] page, int only);
+      for (int n = swappable.size() - 1; n >= 0; n--) begin
+        if (swappable[n].lane != lane ||
+            !same_port_record(lane, swappable[n].dep, structure, field, page)) continue;
+        if (swappable[n].as_found && !may_return(swappable[n].dep)) continue;
+        foreach (deps[i]) begin
+          if (only >= 0 && i != only) continue;
+          if (!same_port_record(lane, deps[i], structure, field, page)) continue;
+          if (!possibly_stored(deps[i])) continue;
+          if (deps[i].kind != (swappable[n].as_found ? swappable[n].dep.kind : 1'b1)) continue;
+          if (swappable[n].as_found) begin
+            if (swappable[n].counted) count(ADDR_REJECTS, 0, 1);
+            deps[i] = swappable[n].dep;
+            take_returned(i);
+          end else begin
+            deps.delete(i);
+            found_records++;
+          end
+          swappable.delete(n);
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void take_returned(int index);
+      dependent_t dep;
+      dep = deps[index];
+      deps.delete(index);
+      poison_records++;
+      if (dep.maybe_reject && !dep.maybe_full && !dep.must_full && dep.kind == REC_PATCH)
+        count(ADDR_REJECTS, 1, 0);
     endfunction
 
     // Equal records make the match ambiguous, so the rest of that chain is not ordered.
@@ -861,6 +944,13 @@ package rmap_top_ref_pkg;
       set_irq(IRQ_UNCORRECTABLE, 1);
       err_log       = err_log_next;
       err_log_maybe = 0;
+    endfunction
+
+    // The command that meets the error finishes as a miss, and recovery then
+    // clears the index, so the chain of an entry in that set never leaves.
+    function void forbid_found(bit [35:0] page, bit [19:0] pasid);
+      foreach (deps[i])
+        if (deps[i].page == page && deps[i].pasid == pasid) deps[i].stays_unsent = 1;
     endfunction
 
     // Inserts into the failed slice keep the maybe-lost mark until recovery.

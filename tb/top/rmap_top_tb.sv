@@ -109,7 +109,6 @@ module rmap_top_tb;
   int unsigned seed;
   real         period_ns;
   real         reg_period_ns;
-  real         reg_phase_ns;
   bit   [31:0] rng_state;
 
   function automatic int unsigned rand32();
@@ -140,6 +139,19 @@ module rmap_top_tb;
   longint core_low_ps;
   longint reg_high_ps;
   longint reg_low_ps;
+  longint reg_phase_ps;
+
+  // Ports are sampled SAMPLE_PS before each rising edge and driven DRIVE_PS
+  // after it, so that no input changes in the time step of an edge. This
+  // gives the same verdict on the RTL and on a netlist whose clocks pass
+  // through cells.
+  localparam longint SAMPLE_PS = 100;
+  localparam longint DRIVE_PS  = 100;
+
+  event core_sample;
+  event core_drive_slot;
+  event reg_sample;
+  event reg_drive_slot;
 
   initial begin
     clk_core = 1'b0;
@@ -149,17 +161,43 @@ module rmap_top_tb;
   task automatic run_clocks();
     fork
       forever begin
-        #(real'(core_low_ps) / 1000.0) clk_core = 1'b1;
-        #(real'(core_high_ps) / 1000.0) clk_core = 1'b0;
+        #(real'(core_low_ps - SAMPLE_PS) / 1000.0) ->core_sample;
+        #(real'(SAMPLE_PS) / 1000.0) clk_core = 1'b1;
+        #(real'(DRIVE_PS) / 1000.0) ->core_drive_slot;
+        #(real'(core_high_ps - DRIVE_PS) / 1000.0) clk_core = 1'b0;
       end
       begin
-        #(reg_phase_ns);
+        #(real'(reg_phase_ps) / 1000.0);
         forever begin
-          #(real'(reg_low_ps) / 1000.0) clk_reg = 1'b1;
-          #(real'(reg_high_ps) / 1000.0) clk_reg = 1'b0;
+          #(real'(reg_low_ps - SAMPLE_PS) / 1000.0) ->reg_sample;
+          #(real'(SAMPLE_PS) / 1000.0) clk_reg = 1'b1;
+          #(real'(DRIVE_PS) / 1000.0) ->reg_drive_slot;
+          #(real'(reg_high_ps - DRIVE_PS) / 1000.0) clk_reg = 1'b0;
         end
       end
     join_none
+  endtask
+
+  // A reset pin that moved between the sampling point and the edge would be
+  // seen differently by the bench and the block, so resets keep clear of it.
+  function automatic bit near_edge(realtime at_ns);
+    longint at_ps;
+    longint offset;
+    at_ps  = longint'(at_ns * 1000.0);
+    offset = (at_ps - core_low_ps) % (core_low_ps + core_high_ps);
+    if (offset < 0) offset += core_low_ps + core_high_ps;
+    if (offset < 20 || offset > core_low_ps + core_high_ps - SAMPLE_PS - 20) return 1;
+    offset = (at_ps - reg_phase_ps - reg_low_ps) % (reg_low_ps + reg_high_ps);
+    if (offset < 0) offset += reg_low_ps + reg_high_ps;
+    if (offset < 20 || offset > reg_low_ps + reg_high_ps - SAMPLE_PS - 20) return 1;
+    return 0;
+  endfunction
+
+  task automatic clear_of_edges(input real length_ns, input real skew_ns = 0.0);
+    while (near_edge($realtime) || near_edge($realtime + skew_ns) ||
+           near_edge($realtime + skew_ns + length_ns) ||
+           near_edge($realtime + 2.0 * skew_ns + length_ns))
+      #(0.013);
   endtask
 
   // ===========================================================================
@@ -538,7 +576,7 @@ module rmap_top_tb;
   bit [127:0]  cpl_hold_data;
   bit          pcie_ready_seen;
 
-  always @(posedge clk_core) begin
+  always @(core_sample) begin
     cycle++;
     model.cycle = cycle;
 
@@ -560,15 +598,14 @@ module rmap_top_tb;
         void'(beats.pop_front());
         header_taken = 0;
       end
-      pcie_req_valid <= 1'b0;
-      beat_out        = 0;
+      beat_out = 0;
     end else if (started) begin
       core_monitor();
     end
-
-    if (started) core_drive();
     if (model.errors > 50) finish_run();
   end
+
+  always @(core_drive_slot) if (started) core_drive();
 
   function automatic void core_monitor();
     if (pcie_req_ready && model.flush_pending())
@@ -651,7 +688,7 @@ module rmap_top_tb;
         if (cycle < send_pause[k]) continue;
         foreach (commands[i])
           if (commands[i].owner == k) begin
-            own_ins_data <= commands[i].data;
+            own_ins_data  = commands[i].data;
             link_data     = commands[i].data;
             commands.delete(i);
             link_owner = k;
@@ -660,24 +697,24 @@ module rmap_top_tb;
           end
       end
     end
-    own_ins_valid <= (link_owner >= 0);
+    own_ins_valid = (link_owner >= 0);
 
-    for (int k = 0; k < OWNERS; k++) rec_ready_drive[k] <= chance(ready_per_mille[k]);
-    flush_ack_unsent <= flush_acks_unsent();
-    pcie_cpl_ready <= chance(cpl_ready_per_mille);
+    for (int k = 0; k < OWNERS; k++) rec_ready_drive[k] = chance(ready_per_mille[k]);
+    flush_ack_unsent = flush_acks_unsent();
+    pcie_cpl_ready = chance(cpl_ready_per_mille);
 
     // request beats
     if (!finishing && req_per_mille > 0 && beats.size() == 0 && model.open_requests() < req_max_open &&
         chance(req_per_mille))
       random_request();
     if (!beat_out && beats.size() > 0 && (req_gap_left <= 0 || !beats[0].request_start)) begin
-      pcie_req_data <= beats[0].data;
-      pcie_req_last <= beats[0].last;
+      pcie_req_data = beats[0].data;
+      pcie_req_last = beats[0].last;
       beat_out       = 1;
     end else if (req_gap_left > 0 && !beat_out) begin
       req_gap_left--;
     end
-    pcie_req_valid <= beat_out;
+    pcie_req_valid = beat_out;
   endfunction
 
   // ===========================================================================
@@ -690,7 +727,26 @@ module rmap_top_tb;
   int          irq_history [4];
   int          irq_checks;
 
-  always @(posedge clk_reg) begin
+  // The requester ignores reg_ack from the assertion of rst_reg_n until
+  // reg_ack is low at an edge after the release. In that window reg_ack may
+  // rise once, and only before the clk_reg side is in reset, for an access
+  // that was waiting for its acknowledge.
+  bit          ack_ignore;
+  bit          ack_window_seen_reset;
+  bit          ack_window_req;
+  int          ack_window_rises;
+  int          ack_window_acks;
+
+  always @(negedge rst_reg_n) begin
+    if (started) begin
+      ack_ignore            = 1;
+      ack_window_seen_reset = 0;
+      ack_window_req        = reg_req_last && !reg_ack_last;
+      ack_window_rises      = 0;
+    end
+  end
+
+  always @(reg_sample) begin
     reg_cycle++;
     reg_in_reset          = started && !reg_reset_history[1];
     reg_reset_history[1]  = reg_reset_history[0];
@@ -698,8 +754,21 @@ module rmap_top_tb;
 
     if (reg_in_reset) begin
       reg_release_cycle = reg_cycle;
+      ack_window_seen_reset = 1;
       if (reg_ack || reg_irq)
         fail($sformatf("register port outputs not low in reset: reg_ack %0b reg_irq %0b", reg_ack, reg_irq));
+    end else if (started && ack_ignore) begin
+      if (reg_ack && !reg_ack_last) begin
+        ack_window_rises++;
+        if (ack_window_rises == 1) ack_window_acks++;
+        if (ack_window_seen_reset)
+          fail("reg_ack rose after the clk_reg side had been in reset, for an access from before the reset");
+        else if (!ack_window_req)
+          fail("reg_ack rose in a clk_reg reset with no access waiting for its acknowledge");
+        else if (ack_window_rises > 1)
+          fail("reg_ack rose more than once in a clk_reg reset");
+      end
+      if (rst_reg_n && !reg_ack) ack_ignore = 0;
     end else if (started) begin
       if (reg_ack && !reg_ack_last && !reg_req_last)
         fail("reg_ack rose while reg_req was low");
@@ -707,8 +776,10 @@ module rmap_top_tb;
         fail("reg_ack fell while reg_req was high");
       if (reg_ack && reg_ack_last && reg_rdata != reg_rdata_last && !reg_we)
         fail("reg_rdata changed while reg_ack was high");
+    end
 
-      // interrupt, once the expectation has held for four edges
+    // interrupt, once the expectation has held for four edges
+    if (started && !reg_in_reset) begin
       for (int i = 3; i > 0; i--) irq_history[i] = irq_history[i - 1];
       irq_history[0] = model.irq_expect();
       if (reg_cycle - reg_release_cycle > 4 && cycle - core_reset_cycle > 40 &&
@@ -727,42 +798,51 @@ module rmap_top_tb;
 
   // status: 0 acknowledged, 1 cut short by rst_reg_n, 2 time-out
   // With prepared set, reg_we, reg_addr and reg_wdata are already driven and
-  // reg_req rises at the next edge.
+  // reg_req rises in the next drive slot.
   task automatic reg_access(input bit write, input int addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output int status, input bit prepared = 0);
     int waited;
     rdata  = '0;
     status = 0;
     if (!prepared) begin
-      @(posedge clk_reg);
-      reg_we    <= write;
-      reg_addr  <= 8'(addr);
-      reg_wdata <= wdata;
+      while (!rst_reg_n || ack_ignore) @(reg_drive_slot);
+      @(reg_drive_slot);
+      reg_we    = write;
+      reg_addr  = 8'(addr);
+      reg_wdata = wdata;
     end
-    @(posedge clk_reg);
-    reg_req <= 1'b1;
+    do @(reg_drive_slot);
+    while (!rst_reg_n || ack_ignore);
+    reg_req = 1'b1;
+
+    // acknowledge
     waited = 0;
     forever begin
-      @(posedge clk_reg);
-      if (!rst_reg_n) begin
-        reg_req <= 1'b0;
-        status   = 1;
+      @(reg_sample);
+      if (!rst_reg_n || ack_ignore) begin
+        @(reg_drive_slot);
+        reg_req = 1'b0;
+        status  = 1;
         return;
       end
       if (reg_ack) break;
       if (++waited > 400) begin
         fail($sformatf("register %02h access never acknowledged", addr));
-        reg_req <= 1'b0;
-        status   = 2;
+        @(reg_drive_slot);
+        reg_req = 1'b0;
+        status  = 2;
         return;
       end
     end
     rdata = reg_rdata;
-    reg_req <= 1'b0;
+    @(reg_drive_slot);
+    reg_req = 1'b0;
+
+    // acknowledge withdrawn
     waited = 0;
     forever begin
-      @(posedge clk_reg);
-      if (!rst_reg_n) return;
+      @(reg_sample);
+      if (!rst_reg_n || ack_ignore) return;
       if (!reg_ack) break;
       if (++waited > 400) begin
         fail($sformatf("register %02h reg_ack never fell", addr));
@@ -805,18 +885,21 @@ module rmap_top_tb;
   // ===========================================================================
 
   task automatic core_reset_pulse(input real length_ns);
+    clear_of_edges(length_ns);
     rst_core_n = 1'b0;
     #(length_ns);
     rst_core_n = 1'b1;
   endtask
 
   task automatic reg_reset_pulse(input real length_ns);
+    clear_of_edges(length_ns);
     rst_reg_n = 1'b0;
     #(length_ns);
     rst_reg_n = 1'b1;
   endtask
 
   task automatic both_reset_pulse(input real length_ns, input real skew_ns);
+    clear_of_edges(length_ns, skew_ns);
     rst_core_n = 1'b0;
     #(skew_ns);
     rst_reg_n = 1'b0;
@@ -920,9 +1003,9 @@ module rmap_top_tb;
   endtask
 
   task automatic finish_run();
-    $display("run %s: %0d requests completed, %0d records found, %0d returned inserts, %0d fences, %0d flushes, %0d inserts sent, %0d interrupt checks",
+    $display("run %s: %0d requests completed, %0d records found, %0d returned inserts, %0d fences, %0d flushes, %0d inserts sent, %0d interrupt checks, %0d acknowledges in a clk_reg reset",
              test, model.completions_total, model.found_records, model.poison_records,
-             model.fences, model.flushes, inserts_sent, irq_checks);
+             model.fences, model.flushes, inserts_sent, irq_checks, ack_window_acks);
     if (model.errors == 0) $display("BENCH PASS");
     else                   $display("BENCH FAIL: %0d errors", model.errors);
     $finish;
@@ -954,7 +1037,7 @@ module rmap_top_tb;
     reg_period_ns = 10.0 * (1.0 + 0.0013 * (real'(rand32() % 1000) / 1000.0) * 1.41421356);
     reg_low_ps    = longint'(reg_period_ns * 500.0);
     reg_high_ps   = longint'(reg_period_ns * 1000.0) - reg_low_ps;
-    reg_phase_ns  = 0.001 * real'(pick(37, 9931));
+    reg_phase_ps  = longint'(pick(37, 9931));
 
     // quiet inputs
     rst_core_n     = 1'b0;
@@ -1050,15 +1133,17 @@ module rmap_top_tb;
     join_none
 
     $display("run %s: clk_core %0.3f ns, clk_reg %0.4f ns, clk_reg phase %0.3f ns", test, period_ns,
-             reg_period_ns, reg_phase_ns);
+             reg_period_ns, real'(reg_phase_ps) / 1000.0);
     run_clocks();
 
     // first reset, both domains
     #(41.3);
     started = 1;
     #(3.7);
+    clear_of_edges(0.0);
     rst_reg_n = 1'b1;
     #(7.9);
+    clear_of_edges(0.0);
     rst_core_n = 1'b1;
     wait_core_ready();
 

@@ -87,6 +87,7 @@
     figure = int'((span + 15) / 16);
     if (completions_seen - base_completions >= 16)
       $display("FIGURE invalidate_cycles %0d", figure);
+    if (figure > 272) fail($sformatf("invalidate_cycles is %0d, above the bound of 272", figure));
     $display("throughput: %0d cycles from first beat to last completion", span);
     wait_quiet();
 
@@ -256,6 +257,18 @@
       endcase
     end
 
+    // request buffer and slots full while no completion is taken
+    id = model.requests.size();
+    cpl_ready_per_mille = 0;
+    for (int n = 0; n < 80; n++) submit(make_range(36'h0_0600_0000 + 36'(n * 64), 0, pasids[0], 1'b0), 1'b1, 5'(n));
+    wait_cycles(2000);
+    if (model.requests.size() - id != 72 || pcie_req_ready)
+      fail($sformatf("overlap: %0d requests accepted with no completion taken, pcie_req_ready %0b, expected 72 and 0",
+                     model.requests.size() - id, pcie_req_ready));
+    cpl_ready_per_mille = 1000;
+    wait_request_done(id + 79);
+    wait_quiet();
+
     // two one-page invalidates of one indexed page, back to back
     for (int n = 0; n < 4; n++) begin
       page = pool_page();
@@ -339,6 +352,21 @@
     xlat_per_mille[1]  = 0;
     ready_per_mille[1] = 1000;
 
+    // owner 2 takes nothing until its patch queue and SRAM are full
+    fill_owner(2, 256, 0);
+    wait_quiet();
+    fill_owner(2, 64, 0);
+    wait_quiet();
+    ready_per_mille[2] = 0;
+    taken = records_taken[2];
+    id = model.requests.size();
+    submit(make_range(pool_base, pool_log2, pasids[0], 1'b1), 1'b1, 5'd5);
+    wait_cycles(1500);
+    if (records_taken[2] != taken) fail("owners: owner 2 took a record while its ready was low");
+    ready_per_mille[2] = 1000;
+    wait_request_done(id, 20000);
+    wait_quiet();
+
     // owner 1 stops sending on own_ins while it keeps taking records
     fill_owner(1, 120, 0);
     wait_quiet();
@@ -417,8 +445,11 @@
   // flush: core reset in traffic, then an uncorrectable error
   // ===========================================================================
 
+  // For an index entry, the request looks up a clean neighbour in the same
+  // set, so that its LOOKUP is the command that meets the error.
   task automatic error_case(input int slice, input bit target_record);
     bit [35:0] page;
+    bit [35:0] neighbour;
     bit [19:0] pasid;
     int        id;
     int        flushes_before;
@@ -427,16 +458,24 @@
     wait_quiet();
     pasid = pasids[1];
     page  = page_in_slice(slice, pasid);
+    neighbour = page;
+    if (!target_record) begin
+      while (neighbour == page || set_of(neighbour, pasid) != set_of(page, pasid))
+        neighbour = page_in_slice(slice, pasid);
+      void'(translate(1, 4, neighbour, pasid, 1));
+      wait_quiet();
+    end
     reg_write(ADDR_ERR_INJECT, {24'd0, 4'(1 << slice), 1'b0, target_record, 2'd2});
     void'(translate(0, 3, page, pasid, 1));
     wait_quiet();
     reg_write(ADDR_ERR_INJECT, 32'd0);
     model.arm_uncorrectable(slice);
+    if (!target_record) model.forbid_found(neighbour, pasid);
     flushes_before = flushes_taken[1];
 
     mix_on(30, 0);
     id = model.requests.size();
-    submit(make_range(page, 0, pasid, 1'b0), 1'b1, 5'd7);
+    submit(make_range(neighbour, 0, pasid, 1'b0), 1'b1, 5'd7);
     wait_request_done(id);
     wait_flushes(1, flushes_before + 1);
     traffic_off();
@@ -515,6 +554,7 @@
     // uncorrectable index entry, then uncorrectable record
     error_case(2, 1'b0);
     error_case(1, 1'b1);
+    error_case(0, 1'b1);
     mix_on(40, 20);
     wait_cycles(1500);
     drain_and_check();
@@ -563,6 +603,39 @@
     end
     if (cache_valid[2][42]) fail("registers: the INSERT into a full set was not returned as a POISON");
     reg_check(ADDR_REJECTS);
+  endtask
+
+  // More dependents than records in one slice: the rest return as POISON.
+  task automatic no_record_case();
+    bit [35:0] pages [64];
+    bit [19:0] pasid;
+    bit        used [256];
+    int        set;
+    int        id;
+    int        kept;
+    pasid = pasids[1];
+    foreach (used[i]) used[i] = 0;
+    foreach (pages[n]) begin
+      do begin
+        pages[n] = page_in_slice(1, pasid);
+        set      = set_of(pages[n], pasid);
+      end while (used[set]);
+      used[set] = 1;
+    end
+    for (int i = 0; i < 528; i++) begin
+      while (place_busy[i % OWNERS][i / OWNERS]) wait_cycles(1);
+      void'(translate(i % OWNERS, i / OWNERS, pages[i % 64], pasid, pick(1, 4)));
+      if (i % 8 == 7) wait_cycles(6);
+    end
+    wait_quiet();
+    kept = 0;
+    for (int i = 0; i < 528; i++) if (cache_valid[i % OWNERS][i / OWNERS]) kept++;
+    $display("registers: %0d of 528 dependents kept in slice 1", kept);
+    if (kept > 512) fail($sformatf("registers: %0d dependents kept in one slice of 512 records", kept));
+    id = model.requests.size();
+    submit(make_range(36'd0, 36, pasid, 1'b0), 1'b1, 5'd6);
+    wait_request_done(id);
+    wait_quiet();
   endtask
 
   task automatic test_registers();
@@ -652,11 +725,22 @@
     if (cache_valid[0][12] || cache_valid[1][12])
       fail("registers: a rejected INSERT did not come back as a POISON");
     set_full_case();
+    no_record_case();
 
     // correctable errors, index entry and record
     reg_write(ADDR_IRQ_MASK, 32'h0000_0001);
     correctable_case(0, 1'b0);
     correctable_case(3, 1'b1);
+    correctable_case(0, 1'b1);
+
+    // addresses one bit away from a register read zero while the registers are not
+    reg_write(ADDR_ERR_INJECT, 32'h0000_00F4);
+    for (int listed = ADDR_ID; listed <= ADDR_ERR_INJECT; listed++)
+      for (int b = 0; b < 8; b++) begin
+        addr = listed ^ (1 << b);
+        if (addr > ADDR_ERR_INJECT) reg_check(addr);
+      end
+    reg_write(ADDR_ERR_INJECT, 32'd0);
 
     // counters clear on any write
     reg_check_all();
@@ -694,7 +778,10 @@
     bit [31:0] value;
     int        status;
     reg_access(1'b0, ADDR_IRQ_MASK, 32'd0, value, status);
-    if (status != 0) return;
+    if (status != 0) begin
+      fail($sformatf("%s: the read of IRQ_MASK was not acknowledged", what));
+      return;
+    end
     if (value[3:0] != first && value[3:0] != second || value[31:4] != 0)
       fail($sformatf("%s: IRQ_MASK reads %08h, expected %01h or %01h", what, value, first, second));
     model.irq_mask = value[3:0];
@@ -785,8 +872,13 @@
       #(real'(step) * reg_period_ns + 0.001 * real'(pick(100, 9900)));
       reg_reset_pulse(30.0);
       wait (reset_access_done);
-      @(posedge clk_reg);
-      mask_outcome(prior, written, $sformatf("rst_reg_n in cycle %0d of a write", step));
+      wait (rst_reg_n && !ack_ignore);
+
+      // an acknowledge in the reset window means that the write was performed
+      if (reset_access_status == 0 || ack_window_rises > 0)
+        mask_outcome(written, written, $sformatf("rst_reg_n in cycle %0d of an acknowledged write", step));
+      else
+        mask_outcome(prior, written, $sformatf("rst_reg_n in cycle %0d of a write", step));
       model.irq_unsure = 0;
       wait_cycles(50);
     end
@@ -832,7 +924,7 @@
       both_reset_pulse(30.0, 0.0);
       wait (reset_access_done);
       wait_core_ready();
-      mask_outcome(4'd0, 4'd0, $sformatf("both resets in cycle %0d of a write", step));
+      mask_outcome(4'd0, written, $sformatf("both resets in cycle %0d of a write", step));
       model.irq_unsure = 0;
     end
 
