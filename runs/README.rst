@@ -25,6 +25,7 @@ S4    rmap_slice place      8             -139.9    -434       --       failed  
 S5    rmap_slice cts        8             --        --         failed   --        --     --      --
 S6    rmap_slice finish     8             -4.3      -12.1      +10.0    0         0      17,681  2,748
 S7    rmap_slice place      16            -6.6      -101       --       0.19      --     19,399  3,089
+S8    rmap_slice finish     16            -22.0     --         +10.0    0         0      23,813  3,499
 T1    rmap_top   place      --            -3,425    -1,838,276 --       0.40      --     47,546  8,124
 T2    rmap_top   place      --            -34.4     -108       --       1.87      --     30,883  5,919
 T3    rmap_top   place      --            -39.4     -323       --       0.89      --     30,909  5,926
@@ -34,8 +35,12 @@ S1 to S5 and T1 ran on RTL that was still being written. S6 went on through
 clock tree (21,139 cells, 2,813 hold buffers), global route (overflow 0, WNS
 -0.34 ps, hold +10.0 ps) and detailed route (0 violations, 0 antenna
 violations) to a GDS, on the RTL of that time, which has since changed. S7
-and T3 are the trial placement of the current RTL (section 2.1). The hold
-figure of S6 is at the fast corner after global route.
+and T3 are the trial placement of the current RTL (section 2.1). S8 takes
+the current slice on from S7 through the clock tree (3,528 hold buffers,
+WNS -23.0 ps, hold +7.95 ps), global route (the figures in the table) and
+detailed route (0 violations after five iterations) to a GDS. Its picture is
+runs/rmap_slice_final.png. The hold figures of S6 and S8 are at the fast
+corner after global route, and WNS is read after global route.
 
 2 Records
 =========
