@@ -160,10 +160,69 @@ ICGx4 and places it beside the macro's clock pin, and the tree keeps its
 default insertion delay. S6 then built its tree with 2,813 hold buffers
 against the 1,500 of the plan.
 
+2.5 First sign-off of the slice
+-------------------------------
+
+The routed slice of run S8 was given to ``signoff run
+signoff/rmap_slice.toml`` whole (``-j 8 --record``, which wrote
+runs/signoff.csv). The verdict was SIGNOFF OPEN: 25 checks passed (among them
+equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs,
+electrical, clocks, sdc, constrained, exceptions, power, coverage at 100%,
+mutants and goals), three are open, and frozen, antenna, rebuilt, levels and
+faults had nothing to judge. Table 4 gives the open items.
+
+Table 4. Open items of the first slice sign-off.
+
+======== ================================ ==================================
+Check    Figure                           Limit
+======== ================================ ==================================
+slack    setup -7.98 ps at SS, 16 of      0
+         9,198 endpoints, 32.6 ps in all
+ir       1.39% on VDD, 1.12% on VSS       0.5% (the slice's share of 2%)
+gatesim  6 of 12 runs fail on both         every run passes
+         netlists
+======== ================================ ==================================
+
+Other figures of the run: power 22.6 mW, hold slack +4.1 ps, 18,875 cells
+after synthesis, 3,499 um2 of cells, 133,610 um of signal wire.
+
+The setup miss is one path family inside the P4 to P5 word select:
+
+::
+
+   fail setup/func/SS: -0.007976 ns (at least 0), p4_set[5]_reg/QN to
+   p5_word0[15]_reg/D; 16 of 9198 endpoints miss, by 0.03256 ns in all
+
+The drop is worst at the clock root buffer near the middle of the core:
+
+::
+
+   fail drop/VDD: 1.3856 % (at most 0.5), 9.7 mV at clkbuf_0_p2_clock (32.508, 42.93)
+   note: static, with ideal supplies: VDD over its 10 pin shapes on M6
+
+The middle third of the core is the M6 band, which carries no slice strap,
+so the supply reaches the logic there only along the M5 straps from the M6
+pins above and below it, about 14 um at the centre. The M5 and M6 straps
+at 5.4 um pitch were first guesses. The next run must widen or add M5
+straps through the band and move the clock root out of it, and then be
+judged on the drop before anything else.
+
+The gatesim failures are all "outputs not low in reset" around a reset of
+the slice. They showed on both netlists from every start while the RTL,
+equiv and rtl passed. The testbench drives rst_core_n and the command inputs
+with non-blocking assignments at the clock edge at which it also samples the
+outputs, and a netlist's clock buffers deliver the clock a delta later. A
+trial copy of the testbench that let every input reach the slice 100 ps
+after the edge failed the same six runs on the RTL too (run
+build/signoff_lead/slice_gs, not kept), so the verdict depends on the
+testbench's drive timing and not on the netlist. The testbench's reset
+monitor must be reworked as the top testbench's was (drive after the edge,
+sample before it) before gatesim can judge the netlists. The trial copy was
+not committed.
+
 3 Not run
 =========
 
-No level has been taken through a whole sign-off run. The top has not been
-taken past placement, and the slice's routed run (S6) is of older RTL. The
-static IR drop, the scan shift simulation, the four-state simulation and
-flat timing across the hierarchy have not been run.
+The top has not been taken past placement, so it has had no whole sign-off
+run. The scan shift simulation, the four-state simulation and flat timing
+across the hierarchy have not been run at either level.

@@ -10,7 +10,7 @@ The design is **not signed off**. Both levels are placed on their floorplans; ne
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed WNS -6.6 ps (slice), -39.4 ps (top), ideal clocks, 5% OCV, 30 ps uncertainty | runs S7, T3 |
+| clk_core | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C | placed WNS -6.6 ps (slice), -39.4 ps (top), ideal clocks, 5% OCV, 30 ps uncertainty; slice after clock tree and global route -22.0 ps, hold +10.0 ps at FF (flow's estimate, not sign-off) | runs S7, T3, S8 |
 | Lookup latency | at most 7 cycles | 7 | slice bench, all runs |
 | lookup_cycles | at most 1024 | 1024 | slice bench, workload |
 | insert_cycles | at most 1024 | 1020 | slice bench, workload |
@@ -19,8 +19,8 @@ The design is **not signed off**. Both levels are placed on their floorplans; ne
 | SLVT share | at most 32% at each level | 2.0% (slice), 0.7% (top), after placement | runs S7, T3 |
 | Slice outline | 1.5:1 at 54% starting utilisation | 130.84 x 87.21 um, 1.500:1, 54.6% | check_floorplan |
 | Top outline | 2:1, channels at most 12 um | 401.22 x 200.61 um, 2.000:1, channels 11.81 um | check_floorplan |
-| Routing layers | slice M1 to M6 with the M6 band free, top to M7 | flow settings and the M6 band hold; nothing routed yet at the current RTL | check_floorplan |
-| Slice size | about 24,000 placed instances | 19,399 at HAZARD_DEPTH 16 (before clock tree and hold buffers) | run S7 |
+| Routing layers | slice M1 to M6 with the M6 band free, top to M7 | slice routed on M1 to M6 with 0 router violations; top not routed | check_floorplan, run S8 |
+| Slice size | about 24,000 placed instances | 19,399 at HAZARD_DEPTH 16 after placement, 23,813 with the clock tree and hold buffers | runs S7, S8 |
 | Top size | about 16,000 own instances | 30,909 | run T3 |
 | Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | not run | |
 | Withdrawn shape | no 256x64 anywhere | none in netlists, LEF lists or the kit copy | check_withdrawn |
@@ -28,9 +28,9 @@ The design is **not signed off**. Both levels are placed on their floorplans; ne
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`), the two Murphi models (`make model`, `doc/model_checking.rst`), the full RTL of both levels, the self-checking testbenches and reference models of both levels with their throughput figures, constraints for the functional and scan shift modes, the floorplans of both levels, and placement of both levels within 5% of the period.
+Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`), the two Murphi models (`make model`, `doc/model_checking.rst`), the full RTL of both levels, the self-checking testbenches and reference models of both levels with their throughput figures, constraints for the functional and scan shift modes, the floorplans of both levels, placement of both levels within 5% of the period, and a first route of the slice to GDS.
 
-Open, each listed with its reason in `signoff/pending`: clock tree, routing, GDS and every sign-off check after placement at both levels; static IR; the scan shift simulation, the four-state simulation and flat timing across the hierarchy; the top's size, which is about twice the plan; and the mutation check of the top, whose testbench does not yet pass on the RTL as Yosys reads it. The slice's mutation check passes with six survivors that are being answered with further tests.
+Open, each listed with its reason in `signoff/pending`: the top's clock tree, routing and GDS, and every sign-off check after placement at both levels; static IR; the scan shift simulation, the four-state simulation and flat timing across the hierarchy; the top's size, which is about twice the plan; and the survivors of the mutation checks, which pass at both levels (`runs/mutants.rst`).
 
 ## Tools
 
