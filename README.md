@@ -4,7 +4,7 @@ Egret-RMAP is the SmartNIC's ATS reverse-lookup index. For every IOVA page that 
 
 ![Placed slice: eight 128x64 index and dependent-table macros in facing pairs, logic in the middle, the M6 band hatched](runs/rmap_slice_place.png)
 
-The design is **not signed off**. Both levels are placed on their floorplans; neither has been through a whole sign-off run. The figures below come from commit `HEAD_AT_LANDING` and the runs named in `runs/README.rst`.
+The design is **not signed off**. Both levels are placed on their floorplans. The slice is routed to GDS, and its first whole sign-off run gives SIGNOFF OPEN: 25 checks pass, and setup slack, IR drop and gate-level simulation are open. The top has not been routed. The layout figures below come from the RTL, constraints and flow of commit `bde6a4a`, the testbench figures from commit `0fc4ac0`, and the runs named in `runs/README.rst`.
 
 ## Targets and results
 
@@ -22,9 +22,9 @@ The design is **not signed off**. Both levels are placed on their floorplans; ne
 | Routing layers | slice M1 to M6 with the M6 band free, top to M7 | slice routed on M1 to M6 with 0 router violations; top not routed | check_floorplan, run S8 |
 | Slice size | about 24,000 placed instances | 19,399 at HAZARD_DEPTH 16 after placement, 23,813 with the clock tree and hold buffers | runs S7, S8 |
 | Top size | about 16,000 own instances | 30,909 | run T3 |
-| Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | not run | |
+| Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | slice 1.39% on VDD, 1.12% on VSS (open); top not run | slice sign-off, run S8 |
 | Withdrawn shape | no 256x64 anywhere | none in netlists, LEF lists or the kit copy | check_withdrawn |
-| Setup and hold at SS and FF, both modes | no negative slack | not run (no routed layout) | |
+| Setup and hold at SS and FF, both modes | no negative slack | slice setup -8.0 ps (16 endpoints, open), hold +4.1 ps; top not routed | slice sign-off, run S8 |
 
 ## What is closed and what is open
 
