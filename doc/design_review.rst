@@ -412,3 +412,102 @@ Table 4. Findings on the implementation changes.
      - minor
      - The slice's sign-off IR figure is recorded in the run log.
      - slice sign-off, run S10
+
+6 Review of the top floorplan change
+====================================
+
+The top's clock port moved to the middle of the south edge, and the channels
+between the slices were opened to logic at a reduced placement density
+(plan, sections 4.1 and 5.2). The change was reviewed as first built, at a
+channel density of 30% (run T10), by a reviewer who had only the
+requirements and the change. The reviewer measured on the database after
+the clock tree with placement parasitics and had no routed database. The
+density was then lowered to 10% (run T11) because of global routing, not
+because of a finding. Table 5 lists the findings and what became of each.
+
+Table 5. Findings on the top floorplan change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Three slice branches still run 116 to 155 um from the head buffer to
+       their delay chains, now through channels that hold logic, and nothing
+       balances them again after routing. Hold at the slice ports had 12 to
+       20 ps of margin at FF, so a small detour fails it.
+     - major
+     - Not changed. The pin arrivals are read after global routing in every
+       top run (run log, section 2.11), and hold repair at global routing
+       covers the slice ports.
+     - global-route clock report; sign-off hold
+   * - R2
+     - Registers on top ports lay outside the 55.5 ps window around the mean
+       clock arrival (139 of 157 PCIe port registers at SS in run T10).
+     - major
+     - At 10% channel density none of the PCIe port registers and 8 of 338
+       owner port registers lie outside it at SS, none at FF (run T11 after
+       the tree). The clocks check of sign-off judges the final layout.
+     - sign-off clocks check
+   * - R3
+     - The slice branches meet the top's mean with the slice's latest
+       register, not its mean one (about 28 ps), and the delay buffers set a
+       pin only in steps of 15 to 25 ps.
+     - moderate
+     - Not changed. This is W7 again. Flat timing measures the result.
+     - flat timing
+   * - R4
+     - Top and slice registers share only the port net, so OCV costs about
+       50 ps on every top-to-slice check.
+     - moderate
+     - Not changed. This is W5 again.
+     - flat timing
+   * - R5
+     - clk_core sits between two register-port pins at the minimum pin
+       pitch, and both switch on clk_reg. The flow has no crosstalk analysis.
+     - moderate
+     - Not changed and listed as a weakness. No crosstalk check is run.
+     - none
+   * - R6
+     - The port sits at the foot of the vertical channel, where run T9's
+       global routing overflowed.
+     - moderate
+     - The global routing congestion of run T11 is recorded in the run log.
+     - global-route congestion report
+   * - R7
+     - The horizontal channel carries most east-west traffic and now also
+       logic and the tree's root buffers.
+     - moderate
+     - The density was lowered to 10% after run T10 overflowed (36,107
+       overflowed resources after three rip-up rounds, against 1,751 for run
+       T9 and 2,696 for run T11's settings).
+     - global-route congestion report
+   * - R8
+     - clk_reg enters 140 um from the register port logic.
+     - moderate
+     - Not changed. The clk_reg side has a 10 ns period and a 6 ns budget.
+     - sign-off slack and hold on clk_reg
+   * - R9
+     - Delay buffers of the south slices are computed below the core edge
+       and moved by the legaliser.
+     - minor
+     - Not changed. Their arrivals are read after legalisation.
+     - clock log of each top run
+   * - R10
+     - The port net's driver sets the top's tree against the slice branches,
+       since the heads sit at the near end of a 104 um net.
+     - minor
+     - Not changed. The SDC drives every input from a BUFx4, and a weaker
+       driver outside the top is not analysed.
+     - sign-off clocks and slack
+   * - R11
+     - The register block spreads from the south edge into the channels.
+     - minor
+     - Not changed. The plan text is corrected (section 5.2). The block's
+       cells follow their paths, which sign-off slack judges.
+     - sign-off slack

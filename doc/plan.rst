@@ -157,7 +157,9 @@ clk_core  1.111 ns  10 ns            every slice and the top except the clk_reg 
 clk_reg   10 ns     10 ns            register port capture, handshake and reg_irq
 ========= ========= ================ ====================================================
 
-clk_core enters on the south edge. Each slice has its own tree, which its
+clk_core enters at the middle of the south edge, below the vertical channel,
+so that the slice branches and the top's tree start in the middle of the
+die. Each slice has its own tree, which its
 timing view publishes, and the top's tree balances its own registers against
 the slices' internal registers. The top builds its tree with the slices off
 the clock. The free registers' tree then takes delay buffers at its root
@@ -234,9 +236,9 @@ The top outline is a 2:1 rectangle. The four slices form a 2 x 2 array in
 the middle with channels of at most 12 um. The west strip holds the request
 intake, the request buffer, the splitter and the completion output. The east
 strip holds the gather, the three patch queues, the owner interfaces, the
-owner command intake and the tracker. The register block sits at the south
-edge. PCIe links are on the west edge, owner links on the east edge, and the
-register port on the south edge.
+owner command intake and the tracker. The register port sits at the south
+edge, and the register block's cells follow their paths. PCIe links are on
+the west edge and owner links on the east edge.
 
 West-to-east wires over a slice can use only the M6 band, since M7 runs
 north to south and M8 carries power. Over each row the band carries one
@@ -244,6 +246,14 @@ command lane of the east slice (about 135 wires) and the records of the west
 slice (about 75) west to east, and the insert bus (about 95) and the slot and
 done strobes east to west, about 310 wires against 448 tracks. The central
 channel carries the rest.
+
+The channels are the only routes between the strips below M6, so the global
+placer may fill at most 10% of their sites with logic, and the legaliser
+sets repair and clock buffers there as needed. Closed to logic, they left
+the owner command intake spread along the north and south gaps, 0.27 ns
+short of the clock after placement. At 30% the logic in them took the
+routing that the spine needs, and global routing overflowed 20 times more
+than with closed channels (run log, section 2.11).
 
 5.3 Sizes from the first synthesis
 ----------------------------------

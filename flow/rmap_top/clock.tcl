@@ -345,3 +345,17 @@ foreach iterm $slice_pins {
   }
 }
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Non-default rules
+# ------------------------------------------------------------------------------
+
+# The builder gives the root net of every subtree double spacing (261 nets).
+# Global routing could not clear the top's overflow, and after each 50 rounds
+# of rip-up it took the rule off one of those nets and began again (run T11).
+# The top's clock nets therefore route at the default width and spacing.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

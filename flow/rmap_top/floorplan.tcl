@@ -81,18 +81,31 @@ foreach inst $slices {
 # Channels
 # ------------------------------------------------------------------------------
 
-# Without them the placer packed the channels between the slices with lane
-# and gather logic and global routing overflowed there (run T6). The logic
-# goes to the strips, whose wires cross the slices in the M6 band, and only
-# repair buffers may stand in the channels.
+# Without blockages the placer packed the channels between the slices with
+# lane and gather logic to the placement density, and global routing
+# overflowed there (run T6). With the channels closed (runs T7 and T9) the
+# owner command intake and the tracker, which feed the lanes on the west
+# edge, spread along the north and south gaps and setup failed by 0.27 ns.
+# The channels are therefore open to logic at a reduced density
+# (channel_density), and the legaliser may still set repair buffers there.
 set array_right [expr {$array_left + $array_width}]
 set array_top [expr {$array_bottom + $array_height}]
 set middle_x [expr {$array_left + $slice_width}]
 set middle_y [expr {$array_bottom + $slice_height}]
-create_blockage -soft -region [list $middle_x $array_bottom \
-  [expr {$middle_x + $slice_channel}] $array_top]
-create_blockage -soft -region [list $array_left $middle_y \
-  $array_right [expr {$middle_y + $slice_channel}]]
+
+# create_blockage with -max_density makes a hard blockage, which the
+# legaliser then keeps clear, so the blockage is made soft by odb: the global
+# placer reads its density and the legaliser ignores it.
+proc channel_blockage {x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+  $blockage setMaxDensity $::channel_density
+}
+channel_blockage $middle_x $array_bottom [expr {$middle_x + $slice_channel}] $array_top
+channel_blockage $array_left $middle_y $array_right [expr {$middle_y + $slice_channel}]
 
 # ------------------------------------------------------------------------------
 # Memories
@@ -138,6 +151,14 @@ foreach inst [$block getInsts] {
 # Pins
 # ------------------------------------------------------------------------------
 
+# clk_core enters at the middle of the south edge, below the vertical
+# channel, so that the branches to the slices and the top's own tree start in
+# the middle of the die. From the south-west corner (runs T6 to T9) the
+# branches to the eastern slices ran 200 um along the south strip, and global
+# routing detoured one of them to 1 ns (run T9). The pin placer keeps a pin
+# placed this way.
+place_pin -pin_name clk_core -layer $pin_layer_v -pin_size {0.024 0.084} \
+  -location [list [expr {$middle_x + $slice_channel / 2.0}] 0.042] -force_to_die_boundary
 place_ports
 
 # ------------------------------------------------------------------------------

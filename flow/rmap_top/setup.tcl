@@ -33,6 +33,9 @@ set north_gap         4.0
 set south_strip       8.0
 set macro_halo        1.0
 set queue_gap         10.0
+# Largest share of a channel's sites that the global placer may fill, in
+# percent (floorplan.tcl)
+set channel_density   10
 
 # Column and row of each slice in the array, from the south-west corner
 set slice_cells {
