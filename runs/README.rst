@@ -39,9 +39,14 @@ S10   rmap_slice finish     16            +2.4      0          +4.2     0       
 T7    rmap_top   place      --            -258.7    -7,274     --       --        --     32,372  --
 T8    rmap_top   place      --            --        --         --       failed    --     --      --
 T9    rmap_top   grt        --            -269.7    -118,939   -13.4    125 edges --     --      --
+T10   rmap_top   grt        --            -111.1    -13,925    -6.3     failed    --     39,675  6,919
+T11   rmap_top   grt        --            -132.3    -4,726     -24.9    stopped   --     40,445  6,989
+T12   rmap_top   grt        --            -132.3    -4,726     -24.9    577       --     40,445  6,989
 ===== ========== ========== ============= ========= ========== ======== ========= ====== ======= ==========
 
-S1 to S5 and T1 ran on RTL that was still being written. S6 went on through
+T10 to T12 give WNS, TNS and hold after the tree and the cells after the
+tree, and T12's overflow is the global router's total of overflowed
+resources. S1 to S5 and T1 ran on RTL that was still being written. S6 went on through
 clock tree (21,139 cells, 2,813 hold buffers), global route (overflow 0, WNS
 -0.34 ps, hold +10.0 ps) and detailed route (0 violations, 0 antenna
 violations) to a GDS, on the RTL of that time, which has since changed. S7
@@ -354,6 +359,92 @@ from -1,071 ps to -895.9 ps, and the hold repair that followed (-1,030 ps at
 the slice scan inputs) was still running when the pass ended. The misses it
 leaves are in signoff/pending.
 
+2.11 Clock port and channel density
+------------------------------------
+
+The hold miss of T9 came from the clock. Read after global routing, the net
+from a repair buffer to the first delay buffer of u_slice3's branch took
+1,067 ps where the placement estimate gave 38 ps, because the router
+threaded it through the congested south strip in 410 guide boxes:
+
+::
+
+     40.86   77.44 ^ wire11763/Y (BUFx10_ASAP7_75t_L)
+   1067.44 1144.88 ^ u_slice3_clock_delay0/Y (BUFx4_ASAP7_75t_L)
+   -931.82   slack (VIOLATED) at u_slice3/scan_in[2], FF
+
+The branches started at the clock port in the south-west part of the edge
+(x = 21.2 um) and ran up to 200 um along the south strip. clk_core now
+enters at the middle of the south edge, below the vertical channel, and
+the branches and the top's tree start there.
+
+The channels were then opened to logic by soft blockages that carry a
+maximum density, which the global placer reads and the legaliser ignores.
+create_blockage with -max_density makes a hard blockage, which the
+legaliser kept clear by moving cells out one by one (stopped after 15
+minutes), so the blockages are made by odb and set soft. Table 7 compares
+the settings. The overflow is the global router's total after three rip-up
+rounds, from the database after the tree. T10 and the experiments X2 and X3
+are otherwise the same as T11, and T9 had its clock port in the south-west.
+
+Table 7. Channel settings of the top.
+
+========= ========= ========== ========= =========== ========== ===========
+Run       Channels  Placed WNS Latency   Hold        WNS after  Overflow
+                    (ps)       (ps)      buffers     tree (ps)  (3 rounds)
+========= ========= ========== ========= =========== ========== ===========
+T9        closed    -234.8     830       6,652       -269.7     1,751
+X3        closed    -133.3     764       6,160       -366.0     2,472
+T10       30%       -20.5      544       3,158       -111.1     36,107
+X2, T11   10%       -8.9       646       5,687       -132.3     2,696
+========= ========= ========== ========= =========== ========== ===========
+
+Latency is the mean arrival at the top's registers at SS after the tree.
+T10's global routing did not clear its overflow in 50 rounds and began 50
+more after removing the root nets' non-default rules, and was stopped. Its
+overflow lay over the west slices, where the band is the only resource, on
+scan chain, command and clock nets between the west strip and the logic in
+the channels. At 10% the overflow is that of closed channels and the placed
+slack that of open ones. An exclusive fence for the owner command intake
+and tracker registers (experiment X1) stopped the global placer (GPL-0307,
+divergence), since it counted 5,396 um2 of fixed cells in a region of
+1,839 um2.
+
+Run T11 took the 10% setting into the flow. Its placement and tree repeated
+X2 exactly at 8 threads (5,687 hold buffers, WNS -132.3 ps and hold
+-24.9 ps after the tree). X2 went on through global routing ahead of T11 as
+a scout. It did not clear its overflow in 50 rounds of rip-up, took the
+non-default rule off one clock net (clknet_1_0_1_clk_core_regs), ran another
+50 rounds, took it off a second one and began a third set. The tree had
+given double spacing to the root net of each of its 261 subtrees, so this
+could go on for hours, and both runs were stopped. After three rounds, 2,146
+of X2's 2,567 congested gcells had no capacity left in the congested
+direction, most of them over and along slice u_slice0, so rip-up could not
+clear them. The cause was not examined further. The top's clock
+nets now route at the default rule, which clock.tcl sets after the tree
+(run T12).
+
+T12's global routing ran its 50 rounds in 33 minutes without restarting
+and left 577 overflowed resources (M6 230, M4 190, M2 93, M3 38, M5 25,
+M7 1). Of the 350 overflowed in its congestion report, 328 lie where the
+vertical channel meets the strips, 165 in the south strip at x 160 to 215 um
+around the clock port and the register block, and 163 in the north gap at
+x 170 to 215 um. The nets there are lane command and insert-clock nets and
+the gather's record pushes. Experiment X4 kept the strips free of logic for
+20 um on each side of the channel's ends. Its placement missed by 124.7 ps,
+because the owner command intake moved to the west strip (mean x 62 um
+against about 240 um in X2), so it was not taken into the flow.
+
+The repair step of T12 began with repair_design on the routed parasitics.
+Each repeater it inserts reroutes the nets it touches through the congested
+global route (the process was seen in FastRoute's maze router under
+repair_design), and after 30 minutes it had not finished its first pass
+over the 41,761 nets. The pass ended there.
+
+The picture after placement, runs/rmap_top_place_t12.png (T11 and T12 share
+their placement), shows the channels thinly used, the register block at the
+foot of the vertical channel and the strips as before.
+
 3 RTL freeze
 ============
 
@@ -421,14 +512,14 @@ The own checks that judge one level were run on the final slice:
 5 Not run
 =========
 
-The top (run T9) was in the repair step of global routing when this pass
-ended, so it has no detailed route, GDS, final netlist or sign-off run. For
-the same reason the top's static IR at the bump sites, the scan flush of the
-top's chains through the four slices, the four-state run on the top's
-netlist, the top's level figures and the flat timing with clock skew and
-insertion delay across the hierarchy were not run on a final top. Flat
-timing, the scan flush and the four-state run were only tried on earlier
-top databases while they were written (placement of runs T3 and T4 and the
-clock tree of run T5, with estimated parasitics). There flat hold at the
-ports of u_slice3 read -21.1 ps against +21.2 ps for the top timed against
-the slice's views. Those figures are not results of this pass.
+The top (run T12) had finished global routing and was in its repair step
+when this pass ended, so it has no detailed route, GDS, final netlist or
+sign-off run. For the same reason the top's static IR at the bump sites,
+the scan flush of the top's chains through the four slices, the four-state
+run on the top's netlist, the top's level figures and the flat timing with
+clock skew and insertion delay across the hierarchy were not run on a final
+top. Flat timing, the scan flush and the four-state run were only tried on
+earlier top databases while they were written (placement of runs T3 and T4
+and the clock tree of run T5, with estimated parasitics). There flat hold at
+the ports of u_slice3 read -21.1 ps against +21.2 ps for the top timed
+against the slice's views. Those figures are not results of this pass.

@@ -4,27 +4,27 @@ Egret-RMAP is the SmartNIC's ATS reverse-lookup index. For every IOVA page that 
 
 ![Routed slice: eight 128x64 index and dependent-table macros in facing pairs, logic in the middle, the M6 band hatched](runs/rmap_slice_final.png)
 
-The design is **not signed off**. The slice is routed to GDS and its whole sign-off run (`signoff run signoff/rmap_slice.toml`) gives **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The top is placed and has its clock tree, but it was still in global-route repair when this pass ended, with setup missing by about 0.9 ns, so it has no GDS and no sign-off run, and the flat timing across the hierarchy could not be run.
+The design is **not signed off**. The slice is routed to GDS and its whole sign-off run (`signoff run signoff/rmap_slice.toml`) gives **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The top is placed, has its clock tree and has been routed globally (run T12), but global routing left 577 overflowed resources at the ends of the vertical channel and the top has no detailed route, GDS or sign-off run, so the flat timing across the hierarchy could not be run either.
 
-The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The figures below come from the scripts of commit `bd870a6` (layout and sign-off of the slice, runs S10 and T9) and the RTL of commit `4ab44d5` (testbenches); the runs are named in `runs/README.rst`.
+The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The slice figures below come from the scripts of commit `bd870a6` (run S10), the top figures from those of commit `03e093f` (run T12), and the bench figures from the RTL of commit `4ab44d5`; the runs are named in `runs/README.rst`.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | clk_core, slice | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, both modes, SS and FF | setup +2.4 ps, hold +4.2 ps (sign-off, extracted, 5% OCV) | slice sign-off, run S10 |
-| clk_core, top | as above | placed -234.8 ps; after the tree and global-route repair -895.9 ps setup and -1,030 ps hold at the slice scan inputs (flow's estimate, not sign-off) | run T9 |
+| clk_core, top | as above | placed -8.9 ps; after the tree -132.3 ps setup and -24.9 ps hold (flow's estimate, not sign-off) | run T12 |
 | Lookup latency | at most 7 cycles | 7 | slice bench, all runs |
 | lookup_cycles | at most 1024 | 1024 | slice bench, workload |
 | insert_cycles | at most 1024 | 1020 | slice bench, workload |
 | walk_cycles | at most 256 | 256 | slice bench, workload |
 | invalidate_cycles | at most 272 | 266 | top bench, workload |
-| SLVT share | at most 32% at each level | slice 3.74% of 23,864 cells (final); top 1.1% after the tree (run T6) | make levels, run S10 |
+| SLVT share | at most 32% at each level | slice 3.74% of 23,864 cells (final); top 2.8% of 40,445 cells after the tree (run T12) | make levels, run S10 |
 | Slice outline | 1.5:1 at 54% starting utilisation | 130.84 x 87.21 um, 1.500:1, 54.6% | check_floorplan on the final slice |
 | Top outline | 2:1, channels at most 12 um | 401.22 x 200.61 um, 2.000:1, channels 11.81 um | check_floorplan |
 | Routing layers | slice M1 to M6 with a third of M6 free, top to M7 | slice routed on M1 to M6 with 0 router violations and the band free; top not routed | check_floorplan, run S10 |
 | Slice size | about 24,000 placed instances | 19,405 after placement, 23,864 with the clock tree and hold buffers | run S10 |
-| Top size | about 16,000 own instances | 32,445 after placement (run T9); 36,382 after the tree (run T6) | runs T6, T9 |
+| Top size | about 16,000 own instances | 32,077 after placement, 40,445 after the tree with 5,687 hold buffers | run T12 |
 | Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | slice 0.456% on VDD, 0.385% on VSS; top not run | slice sign-off, run S10 |
 | Withdrawn shape | no 256x64 anywhere | none in the slice's netlists, databases, GDS and views, the top's synthesis netlist or the kit copy; the top's final layout does not exist yet | check_withdrawn |
 | Scan | every chain shifts | slice: 8 chains of 539 and 540 flops flushed on the final netlist; top not run | make scan-flush |
@@ -32,9 +32,9 @@ The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RT
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the review of this pass's changes as W1 to W10), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command, and passing the own checks that judge a single level (floorplan of the final layout, scan flush, four-state runs on RTL and netlist, SLVT share and utilisation, withdrawn shape).
+Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10 and of the top floorplan change as R1 to R11), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command, and passing the own checks that judge a single level (floorplan of the final layout, scan flush, four-state runs on RTL and netlist, SLVT share and utilisation, withdrawn shape).
 
-Open, each listed with its reason and figure in `signoff/pending`: the top's routing, GDS and every sign-off check after placement; its setup timing, which misses by about 0.9 ns after global-route repair because the owner command intake and the tracker spread across the die once the channels were closed to logic; the top's static IR at the bump sites; flat timing, clock skew and scan flush across the hierarchy, which need the top's final netlist; the top's size, about twice the plan; and the locked cell limits, which admit three times the plan (`lock_cells`).
+Open, each listed with its reason and figure in `signoff/pending`: the top's detailed routing, GDS and every sign-off check after placement; global routing of the top, which leaves 577 overflowed resources where the vertical channel meets the south strip and the north gap (run T12); the top's setup and hold, which are -132.3 ps and -24.9 ps after the tree on the flow's estimate; the top's static IR at the bump sites; flat timing, clock skew and scan flush across the hierarchy, which need the top's final netlist; the top's size, about twice the plan; and the locked cell limits, which admit three times the plan (`lock_cells`). The weaknesses found by the reviews (W4, W5, W7 and R1 to R11 in `doc/design_review.rst`) stand where they are marked as not changed.
 
 ## Tools
 
