@@ -433,13 +433,15 @@ x 170 to 215 um. The nets there are lane command and insert-clock nets and
 the gather's record pushes. Experiment X4 kept the strips free of logic for
 20 um on each side of the channel's ends. Its placement missed by 124.7 ps,
 because the owner command intake moved to the west strip (mean x 62 um
-against about 240 um in X2), so it was not taken into the flow.
+against about 240 um in X2), and hold repair after its tree stopped at the
+buffer limit (RSZ-0060, 8,111 hold buffers), so it was not taken into the
+flow.
 
 The repair step of T12 began with repair_design on the routed parasitics.
 Each repeater it inserts reroutes the nets it touches through the congested
 global route (the process was seen in FastRoute's maze router under
-repair_design), and after 30 minutes it had not finished its first pass
-over the 41,761 nets. The pass ended there.
+repair_design), and it was stopped after 50 minutes without finishing its
+first pass over the 41,761 nets.
 
 The picture after placement, runs/rmap_top_place_t12.png (T11 and T12 share
 their placement), shows the channels thinly used, the register block at the
@@ -512,9 +514,9 @@ The own checks that judge one level were run on the final slice:
 5 Not run
 =========
 
-The top (run T12) had finished global routing and was in its repair step
-when this pass ended, so it has no detailed route, GDS, final netlist or
-sign-off run. For the same reason the top's static IR at the bump sites,
+The top (run T12) finished global routing, and its repair step was stopped
+unfinished, so it has no detailed route, GDS, final netlist or sign-off
+run. For the same reason the top's static IR at the bump sites,
 the scan flush of the top's chains through the four slices, the four-state
 run on the top's netlist, the top's level figures and the flat timing with
 clock skew and insertion delay across the hierarchy were not run on a final

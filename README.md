@@ -4,7 +4,7 @@ Egret-RMAP is the SmartNIC's ATS reverse-lookup index. For every IOVA page that 
 
 ![Routed slice: eight 128x64 index and dependent-table macros in facing pairs, logic in the middle, the M6 band hatched](runs/rmap_slice_final.png)
 
-The design is **not signed off**. The slice is routed to GDS and its whole sign-off run (`signoff run signoff/rmap_slice.toml`) gives **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The top is placed, has its clock tree and has been routed globally (run T12), but global routing left 577 overflowed resources at the ends of the vertical channel and the top has no detailed route, GDS or sign-off run, so the flat timing across the hierarchy could not be run either.
+The design is **not signed off**. The slice is routed to GDS and its whole sign-off run (`signoff run signoff/rmap_slice.toml`) gives **SIGNOFF PASS**: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The top is placed, has its clock tree and has been routed globally (run T12), but global routing left 577 overflowed resources at the ends of the vertical channel, its repair step was stopped unfinished, and the top has no detailed route, GDS or sign-off run, so the flat timing across the hierarchy could not be run either.
 
 The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The slice figures below come from the scripts of commit `bd870a6` (run S10), the top figures from those of commit `03e093f` (run T12), and the bench figures from the RTL of commit `4ab44d5`; the runs are named in `runs/README.rst`.
 
