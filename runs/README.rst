@@ -437,6 +437,16 @@ against about 240 um in X2), and hold repair after its tree stopped at the
 buffer limit (RSZ-0060, 8,111 hold buffers), so it was not taken into the
 flow.
 
+Experiment X5 kept T12's settings and placed the register port's 78 pins
+(reg_*, clk_reg, rst_reg_n) on the south edge from x = 90 um, under u_slice0,
+so that the register port left the channel's foot (its cells' mean x moved
+from about 209 to 121 um). Its global routing converged to no overflow in
+33 rounds and 12 minutes. Its timing was worse than T12's: -37.2 ps after
+placement, -199.3 ps setup and -17.0 ps hold after the tree with 6,361 hold
+buffers and register arrivals of 760 to 775 ps, and -755.5 ps setup and
+-359.6 ps hold on the routed estimate before repair, whose paths were not
+read. X5 came too late in this pass to be taken into the flow.
+
 The repair step of T12 began with repair_design on the routed parasitics.
 Each repeater it inserts reroutes the nets it touches through the congested
 global route (the process was seen in FastRoute's maze router under

@@ -34,7 +34,7 @@ The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RT
 
 Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10 and of the top floorplan change as R1 to R11), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command, and passing the own checks that judge a single level (floorplan of the final layout, scan flush, four-state runs on RTL and netlist, SLVT share and utilisation, withdrawn shape).
 
-Open, each listed with its reason and figure in `signoff/pending`: the top's detailed routing, GDS and every sign-off check after placement; global routing of the top, which leaves 577 overflowed resources where the vertical channel meets the south strip and the north gap (run T12); the top's setup and hold, which are -132.3 ps and -24.9 ps after the tree on the flow's estimate; the top's static IR at the bump sites; flat timing, clock skew and scan flush across the hierarchy, which need the top's final netlist; the top's size, about twice the plan; and the locked cell limits, which admit three times the plan (`lock_cells`). The weaknesses found by the reviews (W4, W5, W7 and R1 to R11 in `doc/design_review.rst`) stand where they are marked as not changed.
+Open, each listed with its reason and figure in `signoff/pending`: the top's detailed routing, GDS and every sign-off check after placement; global routing of the top, which leaves 577 overflowed resources where the vertical channel meets the south strip and the north gap (run T12), and which converged with the register port's pins moved west (experiment X5, not yet in the flow) at worse timing; the top's setup and hold, which are -132.3 ps and -24.9 ps after the tree on the flow's estimate; the top's static IR at the bump sites; flat timing, clock skew and scan flush across the hierarchy, which need the top's final netlist; the top's size, about twice the plan; and the locked cell limits, which admit three times the plan (`lock_cells`). The weaknesses found by the reviews (W4, W5, W7 and R1 to R11 in `doc/design_review.rst`) stand where they are marked as not changed.
 
 ## Tools
 
