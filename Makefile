@@ -5,7 +5,10 @@
 
 SHELL       := /bin/bash
 BUILD       ?= build
-NUM_THREADS ?= 4
+# Each level is built at a fixed thread count, since the detailed router's
+# result depends on it: make signoff's 8 for the slice and 12 for the top, so
+# that make handoff and single stages find make signoff's products current.
+NUM_THREADS ?= 8
 LEVELS      := rmap_slice rmap_top
 
 export TMPDIR := /tmp

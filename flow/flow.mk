@@ -3,7 +3,11 @@
 # Implementation stages of rmap_slice and rmap_top
 # ==============================================================================
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
+# Threads of each level's stages. The stage hash holds the command line, so a
+# level built with another count is built again.
+THREADS_rmap_slice ?= $(NUM_THREADS)
+THREADS_rmap_top   ?= 12
 FLOW_BUILD  ?= build
 KIT_DIR     ?= build/kit/asap7
 YOSYS       ?= yosys
@@ -56,7 +60,7 @@ kit:
 # ------------------------------------------------------------------------------
 
 flow_env = FLOW_DIR=flow KIT_DIR=$(KIT_DIR) LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) \
-  NUM_THREADS=$(NUM_THREADS) SDC_FILE=$(SDC_$(1)) ABSTRACT_DIR=$(SLICE_VIEWS) \
+  NUM_THREADS=$(THREADS_$(1)) SDC_FILE=$(SDC_$(1)) ABSTRACT_DIR=$(SLICE_VIEWS) \
   FLOW_BUILD_DIR=$(FLOW_BUILD) TMPDIR=/tmp
 
 flow_tcl = flow/lib/kit.tcl flow/lib/open.tcl flow/$(1)/setup.tcl $(KIT_STAMP)
@@ -68,7 +72,7 @@ define flow_openroad
 $(2)-$(1): $(3)-$(1) $(NEEDS_$(1))
 	@$$(FLOW_STAGE) $$(FLOW_BUILD)/$(1)/$(5) $$(FLOW_BUILD)/$(1)/logs/$(2).log \
 	  $$(FLOW_BUILD)/$(1)/$(4) $$(SDC_$(1)) $$(VIEWS_$(1)) $$(call flow_tcl,$(1)) $(6) -- \
-	  env $$(call flow_env,$(1)) $(7) $$(OPENROAD) -exit -no_init -threads $$(NUM_THREADS) flow/lib/$(2).tcl
+	  env $$(call flow_env,$(1)) $(7) $$(OPENROAD) -exit -no_init -threads $$(THREADS_$(1)) flow/lib/$(2).tcl
 endef
 
 define flow_level
@@ -118,7 +122,7 @@ views-rmap_slice: $(SLICE_VIEW_STAGE)-rmap_slice
 	  $(FLOW_BUILD)/rmap_slice/$(SLICE_VIEW_STAGE).odb $(SDC_rmap_slice) \
 	  $(call flow_tcl,rmap_slice) flow/lib/views.tcl flow/lib/view_sdc.tcl flow/lib/views.sh -- \
 	  env $(call flow_env,rmap_slice) VIEW_STAGE=$(SLICE_VIEW_STAGE) \
-	  flow/lib/views.sh $(OPENROAD) $(NUM_THREADS)
+	  flow/lib/views.sh $(OPENROAD) $(THREADS_rmap_slice)
 
 # ------------------------------------------------------------------------------
 # Layout picture of a stage, PICTURE_STAGE (default place)

@@ -6,7 +6,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# The slice is built at NUM_THREADS and the top at TOP_THREADS; both are
+# pinned, since the detailed router's result depends on the count.
 NUM_THREADS=${NUM_THREADS:-8}
+TOP_THREADS=${TOP_THREADS:-12}
+export NUM_THREADS THREADS_rmap_top="$TOP_THREADS"
 LOGS=build/signoff_logs
 mkdir -p "$LOGS"
 status=0
@@ -42,12 +46,12 @@ make views-rmap_slice SLICE_VIEW_STAGE=final NUM_THREADS="$NUM_THREADS" || exit 
 # build on SLICE_SIGNOFF_THREADS of its own. The top's run comes after it,
 # since the top's drop counts each slice's power only once the slice's own
 # run has judged its GDS.
-SLICE_SIGNOFF_THREADS=${SLICE_SIGNOFF_THREADS:-4}
+SLICE_SIGNOFF_THREADS=${SLICE_SIGNOFF_THREADS:-3}
 signoff run signoff/rmap_slice.toml -j "$SLICE_SIGNOFF_THREADS" --record \
   >"$LOGS/signoff_rmap_slice.log" 2>&1 &
 slice_signoff=$!
 
-make finish-rmap_top SLICE_VIEW_STAGE=final NUM_THREADS="$NUM_THREADS"
+make finish-rmap_top SLICE_VIEW_STAGE=final NUM_THREADS="$NUM_THREADS" THREADS_rmap_top="$TOP_THREADS"
 top_build=$?
 
 slice_status=0
@@ -61,7 +65,7 @@ if [ "$top_build" -ne 0 ]; then
   echo "signoff: the top's build failed"
   exit 1
 fi
-signoff run signoff/rmap_top.toml -j "$NUM_THREADS" --record || status=1
+signoff run signoff/rmap_top.toml -j "$TOP_THREADS" --record || status=1
 
 # ------------------------------------------------------------------------------
 # Own checks
@@ -86,7 +90,7 @@ check nested_drc env TOP_REPORT=build/signoff/rmap_top/report.json \
 check scan_flush make scan-flush
 check xcheck make xcheck
 check levels make levels
-check flat_timing make flat-timing LEVELS_THREADS="$NUM_THREADS"
+check flat_timing make flat-timing LEVELS_THREADS="$TOP_THREADS"
 
 if [ "$status" -ne 0 ]; then
   echo "signoff: not signed off;$failures failed or open"

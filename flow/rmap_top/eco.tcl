@@ -7,7 +7,10 @@
 # so the top repairs slew, setup and hold on its routed database in rounds.
 # Each round is extracted again before the next one starts.
 set eco_swaps            0
-set eco_rounds           5
+# Each round routes the whole top again from its guides (about 45 minutes at
+# 12 threads), so make signoff runs one round, which fits a clean build of
+# both levels with both sign-off runs in under five hours.
+set eco_rounds           1
 set eco_setup_margin_ps  5
 set eco_slew_margin_pct  10
 set eco_slew_buffer      BUFx4_ASAP7_75t_R
