@@ -754,9 +754,10 @@ Table 8. Findings on the top supply grid change.
 
 The committed records, scripts and reports of run T14 were read for the
 causes of the top's open items, without running a flow. Table 9 lists the
-findings, each with the run or experiment that judges its fix. Run T17 was
-and run T18 were judged by sign-off after one round of their routed repair
-(run log, section 2.16).
+findings, each with the run or experiment that judges its fix. Runs T17
+and T18 were judged by sign-off after one round of their routed repair
+(run log, section 2.16), and release run T19 was built and judged from one
+clean clone (run log, section 2.17).
 
 Table 9. Findings from reading run T14.
 
@@ -784,7 +785,7 @@ Table 9. Findings from reading run T14.
        gates are also split at memories (B1). T18's sign-off finds clock
        slew up to 61.5 ps at 8 pins and every port register within its
        skew limit.
-     - runs T16 to T18, sign-off clocks (T18)
+     - runs T16 to T19, sign-off clocks (T19)
    * - C2
      - Setup repair on routed parasitics stops the incremental router
        with GRT-0228, so the top's timing repair ends with the tree's.
@@ -812,7 +813,7 @@ Table 9. Findings from reading run T14.
        sign-off after one routed round), into u_owncmd.ready_pin_reg,
        whose inputs also come from the owner command entries; X16 to X19
        did not help.
-     - experiment X12, runs T16 to T18, open
+     - experiment X12, runs T16 to T19, experiments X20 to X24, open
    * - C4
      - Net _15466_ runs unbuffered with 10 loads and slews to 1.62 ns.
        It is the inverted test_mode, which the flow's constraints hold at
@@ -821,7 +822,7 @@ Table 9. Findings from reading run T14.
      - The tree stage repairs the design once with the case on test_mode
        lifted. T18's sign-off finds 12 slew misses at SS, the worst 0.37
        ns, and none on the test_mode net.
-     - run T18, sign-off electrical
+     - runs T18 and T19, sign-off electrical
    * - C5
      - The top drops 1.57% on VDD, worst at the middle of each slice's M6
        supply pins, where sign-off draws the slice's current.
@@ -839,7 +840,7 @@ Table 9. Findings from reading run T14.
      - The balanced tree and the routed repair stage's hold repair.
        Output hold passes in the sign-off of T17 and T18 (+46.6 ps at FF
        in T18).
-     - runs T17 and T18, sign-off slack
+     - runs T17 to T19, sign-off slack
    * - C7
      - The lock_cells row misreads the locked cells figure, which is a
        ceiling against gross growth and not the size requirement.
@@ -850,8 +851,10 @@ Table 9. Findings from reading run T14.
    * - C8
      - Run T14 was not one clean build of one commit.
      - moderate
-     - The closing run is one clean clone of one commit.
-     - not yet run
+     - The closing run is one clean clone of one commit. Release run
+       T19 built and judged both levels from one clone of commit 7221dc2
+       and reproduced S10 and T18.
+     - release run T19 (run log, section 2.17)
    * - C9
      - The slice passes with +2.4 ps setup and +4.2 ps hold alone, and
        hold inside a block reads a few ps worse in flat timing.
@@ -1091,3 +1094,119 @@ Table 11. Findings on the memory split and the routed repair's rerouting.
      - minor
      - Not added. The global route's clock detour count stands in.
      - weakness, run log section 2.16
+
+13 Review of the re-placement behind the port registers
+=======================================================
+
+In run T18 the gates that feed u_owncmd.ready_pin_reg lay 340 um west of
+the register, beside the owner command entries, so own_ins_valid crossed
+the die twice. Experiment X22 (run log, section 2.17) changed the
+placement step: the gate that alone drives a moved port register's D pin
+was moved onto the register and held, every port register was held, and
+the placer placed the rest again from where it stood. A reviewer who had
+only the requirements, a description of the change and its diff looked for
+failing cases with read-only queries on the placed databases of T16 and of
+experiments X21 and X22. No flow was run for the review. Table 12 lists the
+findings. The change was not taken, so no entry needs a fix in the flow.
+
+Table 12. Findings on the re-placement behind the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The double crossing stays. In X22 only the last gate (AND3 at
+       x = 380.6 um) moved east. Its OR3 and AO22 inputs stayed at
+       x = 63 to 64 um, tied to the entries' used registers, and the path
+       still has 798 um of wire against 803 um in T16. Its slack at
+       ready_pin_reg rose from -23.3 to -12.8 ps only because the D pin's
+       edge fell from 315 to 14 ps.
+     - serious
+     - Change not taken. The ready logic must be made local to the pins
+       in the RTL or in the floorplan (section 2.17).
+     - run log, section 2.17
+   * - K2
+     - The gain lies within what legalisation alone moves. Setup repair
+       reached +0.3 and +0.2 ps in X22's two placements, and legalisation
+       then left -16.2 and -7.5 ps. The endpoints behind the total negative
+       slack of T16 and X22 are unrelated.
+     - serious
+     - Change not taken. An idea is judged on more than one placement of
+       the same netlist.
+     - run log, section 2.17
+   * - K3
+     - The second placement makes other paths worse. pcie_req_ready went
+       from +102.6 to -16.2 ps (its reset register moved 103 um west),
+       g_slice[3].u_lane.out_struct[7]_reg from +53.5 to -9.6 ps, and a
+       path through a held AOI21 into u_owncmd.bus_out_entry[7]_reg from
+       +118.2 to +14.5 ps.
+     - major
+     - Change not taken. Only the moved registers' input cones would be
+       left free in a second placement.
+     - run log, section 2.17
+   * - K4
+     - u_owncmd.pin_valid_reg, which captures own_ins_valid, is not found
+       as a port register. It lies five gates from the pin in the netlist
+       but eight cells after the first placement's buffers, beyond
+       place_port_depth of 6. It was 316 um from its pin in T16 and 406 um
+       in X22.
+     - major
+     - Not changed. Its path met setup in T18. The search would skip
+       buffers and inverters when it counts gates.
+     - weakness
+   * - K5
+     - Every timing-driven placement pass reports a worst slack of about
+       -4 ns (GPL-0106), so the net weights of paths near -0.1 ns stay
+       close to their base. On the first placement, after repair_design,
+       the worst paths are the outputs of port registers that the placer
+       draws away from their pins (own1_rec_valid -1,065.6 ps,
+       own_ins_ready -1,055.1 ps) before the step moves them.
+     - major
+     - Not changed. Holding scan_en at 0 during the placement (experiment
+       X24) left the -4 ns and lost at placement.
+     - run log, section 2.17
+   * - K6
+     - The opening between the two outer patch queue memories on the east
+       edge went from 1,493 to 2,182 cells (34% to 49% of its area).
+     - minor
+     - Change not taken.
+     - none needed
+   * - K7
+     - The tree's register arrivals spread to 676.2 ps against 577.9 ps
+       in T16.
+     - minor
+     - Change not taken.
+     - none needed
+   * - K8
+     - Ideal-clock hold at FF on owner inputs fell, for example
+       own_ins_data[67] into pin_command[67] from 323.3 to 25.6 ps.
+     - minor
+     - Change not taken.
+     - none needed
+   * - K9
+     - 39 of the 89 pin_command registers lie more than 50 um from their
+       own data pin, because the step takes the nearest of all candidate
+       pins and own_ins_valid, their enable, is one of them. This holds
+       in T16 too.
+     - minor
+     - Not changed. The inputs' hold and setup met in T18.
+     - weakness
+   * - K10
+     - The diff could move a gate with two outputs twice, set a FIXED gate
+       back to PLACED, and hold a buffer that the placer's own buffering
+       may remove.
+     - minor
+     - Change not taken.
+     - none needed
+   * - K11
+     - The comment says the logic follows the registers, which X22 does
+       not show.
+     - minor
+     - Change not taken.
+     - none needed

@@ -10,9 +10,9 @@ It holds four copies of the hardened slice rmap_slice (u_slice0 to u_slice3)
 with eight fakeram7_128x64 memories each, and four memories of its own: the
 fakeram7_64x256 request buffer and one fakeram_256x128 patch queue for each
 owner. What the block does at its ports is the Egret-RMAP interface
-specification. The figures below come from the final databases of run T14
-unless another run is named. The top is not signed off, and section 10 lists
-what is open.
+specification. The figures below come from the final databases of release
+run T19 (commit 7221dc2) unless another run is named. The top is not signed
+off, and section 10 lists what is open.
 
 Table 1 summarises the macro.
 
@@ -27,8 +27,8 @@ Supply pins              VDD and VSS, vertical M9 straps over the whole height
 Layers                   signals on M1 to M7, supply grid up to M9
 Clocks                   clk_core 900 MHz, clk_reg 100 MHz, asynchronous
 Corners                  SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-Standard cells           40,164 at the top and 23,864 in each slice
-Power                    112.03 mW for the whole block (estimate, section 3.2)
+Standard cells           40,106 at the top and 23,864 in each slice
+Power                    114.22 mW for the whole block (estimate, section 3.2)
 ======================== =====================================================
 
 2 Placement
@@ -118,8 +118,8 @@ Table 4. Static IR drop.
 Level          Share VDD            VSS            Run
 ============== ===== ============== ============== ======
 rmap_slice     0.5%  0.456%         0.385%         S10
-rmap_top       1.5%  1.57%          under 1.5%     T14
-Both           2%    2.03%          under 2%       T14
+rmap_top       1.5%  1.57%          under 1.5%     T19
+Both           2%    2.03%          under 2%       T19
 ============== ===== ============== ============== ======
 
 The top misses its share on VDD. Its worst drop (11.0 mV) lies at the middle
@@ -127,7 +127,7 @@ of u_slice3, where sign-off draws each slice's current at the middle of its
 M6 supply pins, and the top's own cells drop at most 4.9 mV (0.70%).
 
 The slice draws 22.67 mW at TT on the slice testbench's workload run (S10),
-and the whole block 112.03 mW (T14). IR analysis adds 1.5 mW for each
+and the whole block 114.22 mW (T19). IR analysis adds 1.5 mW for each
 fakeram7_128x64, 4 mW for the fakeram7_64x256 and 3 mW for each
 fakeram_256x128 to the Liberty power. These memory figures are estimates and
 the memories' views are typical only, so every drop and power figure in this
@@ -149,18 +149,18 @@ The timing views publish each clock pin's insertion delay as
 min_clock_tree_path and max_clock_tree_path, so that the chip's tree can
 balance to it. Table 5 gives the rising-edge values of the hand-off views.
 
-Table 5. Insertion delay published in the timing views, rising edge.
+Table 5. Insertion delay published in the timing views of run T19, rising edge.
 
 ========== ======== ================= ================= =================
 Level      Clock    SS (ps)           TT (ps)           FF (ps)
 ========== ======== ================= ================= =================
-rmap_top   clk_core 444.7 to 804.5    346.1 to 645.3    288.8 to 553.3
-rmap_top   clk_reg  59.1 to 64.5      45.1 to 49.4      37.0 to 40.8
+rmap_top   clk_core 418.2 to 548.8    315.8 to 424.1    257.3 to 351.6
+rmap_top   clk_reg  81.0 to 90.7      62.3 to 70.6      51.6 to 59.2
 rmap_slice clk_core 223.7 to 280.6    169.7 to 214.1    138.4 to 175.9
 ========== ======== ================= ================= =================
 
 Flat timing of both netlists with every level's parasitics reads insertion
-delays of 503.4 to 846.0 ps at SS at the registers of both levels (T14). The
+delays of 468.2 to 582.6 ps at SS at the registers of both levels (T19). The
 arcs of the views are measured from the clock pin and include the tree, so a
 chip register that talks to the block is balanced against the block's port
 registers by the arcs themselves. The chip's tree delivers each clock to its
@@ -264,21 +264,21 @@ both clocks shift at 100 MHz. Top chain k (0 to 7) runs through the top's
 own segment k and then through chain k of u_slice0 to u_slice3, and chain 8
 holds the clk_reg flip-flops. Lockup latches stand only where a chain
 changes clock. Table 9 gives the chains of the final netlist as the scan
-flush simulation traced them (T14).
+flush simulation traced them (T19).
 
 Table 9. Scan chains of rmap_top.
 
 ===== ======== ====== ======== ================ ==============
 Chain Clock    Length Top part Slice parts      Polarity
 ===== ======== ====== ======== ================ ==============
-0     clk_core 3,494  1,338    4 x 539          non-inverting
-1     clk_core 3,505  1,345    4 x 540          inverting
-2     clk_core 3,346  1,186    4 x 540          non-inverting
-3     clk_core 3,455  1,295    4 x 540          inverting
-4     clk_core 3,479  1,319    4 x 540          inverting
-5     clk_core 3,437  1,277    4 x 540          inverting
-6     clk_core 3,444  1,284    4 x 540          non-inverting
-7     clk_core 3,432  1,272    4 x 540          non-inverting
+0     clk_core 3,446  1,290    4 x 539          non-inverting
+1     clk_core 3,478  1,318    4 x 540          non-inverting
+2     clk_core 3,421  1,261    4 x 540          inverting
+3     clk_core 3,449  1,289    4 x 540          inverting
+4     clk_core 3,474  1,314    4 x 540          non-inverting
+5     clk_core 3,425  1,265    4 x 540          inverting
+6     clk_core 3,507  1,347    4 x 540          inverting
+7     clk_core 3,392  1,232    4 x 540          non-inverting
 8     clk_reg  61     61       --               inverting
 ===== ======== ====== ======== ================ ==============
 
@@ -331,9 +331,10 @@ hand-off from the final databases as they stand, without the flow.
 HANDOFF_DIR moves the output folder. Each step is skipped while the content
 of its inputs and its command are unchanged, as the flow's stages are, and
 the thread count is left out of that comparison. The flow's own stages do
-count it, so make handoff must be given the NUM_THREADS that built them
-(make signoff uses 8), or every stage is built again. Made from the
-databases of run T14 at 4 threads, the hand-off took 8 minutes and 690 MB.
+count it, so make handoff must be given the thread counts that built them
+(make signoff builds the slice at 8 and the top at 12, the defaults), or
+every stage is built again. Made from the final databases of run T19, the
+hand-off took 9 minutes.
 
 The target fails unless three checks pass:
 
@@ -360,16 +361,16 @@ the compared outputs, where a positive figure is slack that the view shows
 and flat timing does not. It also gives the earliest change of any output
 after the clock edge at the pin that flat timing finds.
 
-Table 11. Timing views against flat timing at the outputs (T14 databases).
+Table 11. Timing views against flat timing at the outputs (T19 databases).
 
 ========== ====== =============== =============== ==========================
 Level      Corner Output setup    Output hold     Earliest output change in
                   (ps)            (ps)            flat timing (ps)
 ========== ====== =============== =============== ==========================
-rmap_top   SS     -14.3 to -8.7   up to +232.4    633.4 (clk_core),
-                                                  161.8 (clk_reg)
-rmap_top   TT     -8.8 to -5.8    up to +183.1    465.8, 115.5
-rmap_top   FF     -6.1 to -4.2    up to +155.9    367.6, 88.8
+rmap_top   SS     -14.3 to -8.7   up to +208.8    574.7 (clk_core),
+                                                  185.5 (clk_reg)
+rmap_top   TT     -8.8 to -5.2    up to +171.8    428.3, 134.0
+rmap_top   FF     -6.1 to -4.0    up to +152.4    343.4, 104.2
 rmap_slice SS     +0.2 to +1.1    up to +19.9     340.8
 rmap_slice TT     +0.2 to +0.9    up to +13.8     250.9
 rmap_slice FF     +0.2 to +1.0    up to +9.8      198.2
@@ -423,27 +424,24 @@ Table 12. Open items.
 =================== ==== ===========================================================
 Pending row         Kind Figure
 =================== ==== ===========================================================
-rmap_top:slack      open Setup -192.8 ps at SS (975 of 21,802 endpoints), hold
-                         -112.0 ps at SS, -117.6 ps at TT and -121.7 ps at FF, and
-                         output hold at scan_out[2] -5.2 ps at FF (T14). Timing
-                         repair on routed parasitics does not run at the top, since
-                         it stops the global router (GRT-0228).
-rmap_top:clocks     open One of 501 port registers 55.7 ps from the mean clock
-                         arrival at SS against 55.55 ps, and clock slew up to
-                         361.8 ps at TT, with 1,130 of 10,377 clock pins over 60 ps
-                         (T14).
-rmap_top:electrical open 318 pins over the 320 ps data slew limit at SS, the worst
-                         1.22 to 1.62 ns on one unbuffered net (_15466_) and the
-                         rest at most 0.48 ns (T14).
+rmap_top:slack      open Setup -113.8 ps at SS (86 of 21,868 endpoints) and -7.8 ps
+                         at TT (one endpoint), worst from own_ins_valid into
+                         u_owncmd.ready_pin_reg, and hold -2.9 ps at FF (5
+                         endpoints). Hold at SS and TT and output timing pass (T19).
+rmap_top:clocks     open Clock slew up to 61.5 ps at TT at 8 of 10,377 clock pins
+                         against 60 ps. Every port register lies within its skew
+                         limit (T19).
+rmap_top:electrical open 12 pins over the 320 ps data slew limit at SS, the worst
+                         0.37 ns, and one at TT (T19).
 rmap_top:ir         open 1.57% on VDD against the top's 1.5%, and 2.03% with the
-                         slice's 0.456%. VSS passes (T14). An estimate, section 3.2.
-rmap_top:drc        tool 501 M4.W.3 markers, each on a memory inside a slice, whose
+                         slice's 0.456%. VSS passes (T19). An estimate, section 3.2.
+rmap_top:drc        tool 526 M4.W.3 markers, each on a memory inside a slice, whose
                          LEF pins the top's deck does not draw. The slice's own run
                          passes drc on the same GDS, and check_nested_drc stands in
-                         and passes (T13, T14).
-flat_timing         open Setup -180.5 ps at SS in func, hold -121.7 ps at FF, and
-                         skew across the hierarchy up to 133.1 ps with insertion
-                         delays of 503.4 to 846.0 ps at SS (T14).
+                         and passes (T19).
+flat_timing         open Setup -125.9 ps at SS in func, hold -2.9 ps at FF, and
+                         skew across the hierarchy up to 56.0 ps against 55.5 ps at
+                         SS, with insertion delays of 468.2 to 582.6 ps (T19).
 lock_cells          open The locked cell counts (48,000 a slice, 32,000 for the top)
                          are twice the planned 24,000 and 16,000, so the size check
                          admits up to three times the plan. The placed counts are
