@@ -811,8 +811,10 @@ Table 9. Findings from reading run T14.
        um from the nearest of its pins is moved beside that pin. The
        worst path still starts at own_ins_valid in T18 (-113.8 ps at
        sign-off after one routed round), into u_owncmd.ready_pin_reg,
-       whose inputs also come from the owner command entries; X16 to X19
-       did not help.
+       whose inputs also come from the owner command entries. X16 to X24
+       did not help (run log, sections 2.16 and 2.17). The paths need a
+       register stage between the pin register and its check, or the
+       check beside the pins, which changes the plan.
      - experiment X12, runs T16 to T19, experiments X20 to X24, open
    * - C4
      - Net _15466_ runs unbuffered with 10 loads and slews to 1.62 ns.
