@@ -1212,3 +1212,113 @@ Table 12. Findings on the re-placement behind the port registers.
      - minor
      - Change not taken.
      - none needed
+
+14 Review of a proposed register stage on the owner command path
+=================================================================
+
+The owner command's pin register sits at the east pins and every reader of
+it lies 250 to 350 um west (run log, section 2.17). A register stage was
+proposed between the pin register and its readers: the check, the ACK
+forward, the FLUSH accounting and the entry FIFO read the stage register,
+so that a command is checked and pushed one cycle later. ready_pin is
+computed from registers alone with the FIFO made six entries deep, the
+tracker keeps a freed slot active one cycle longer, and the FLUSH take
+count takes each take one cycle later. The change has not been made. A
+reviewer who had only the requirements, the proposal and the RTL of
+u_owncmd, the tracker and the FIFO worked cases through it by reading. No
+simulation was run. The splitter, the completion unit, the lanes and the
+gather were not read, so O1 and O7 rest on their connections only. Table 13
+lists the findings.
+
+Table 13. Findings on the proposed owner command stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - The splitter sees the free strobe too and can give slot 2 to a new
+       request in the cycle it is freed. The delayed free and the new
+       activation then meet at one edge, the clear wins in the tracker's
+       active update, and the new request stays inactive for its whole
+       life. An INSERT of its range is stored behind its barrier and the
+       walk misses it, so a completion can leave while an owner holds the
+       stale translation.
+     - serious
+     - If the change is made, the activation must win over the delayed
+       free, and a testbench assertion must show that no activation
+       meets a pending free.
+     - proposal not made
+   * - O2
+     - A stray ACK accepted at the edge at which its owner takes the FENCE
+       reaches the tracker one cycle later, after awaiting is set, and is
+       taken as the answer. The round can then end before that owner has
+       seen the FENCE.
+     - major
+     - Register sent_valid and sent_header once at the top and feed the
+       copy to both the tracker and the FLUSH take count, which also
+       covers the take count's delay.
+     - proposal not made
+   * - O3
+     - The cycle boundaries of the insert check move: an INSERT accepted
+       at the edge at which a request becomes active, or at which a
+       FLUSH enters its owner's lane, is stored today and rejected after
+       the change, and the event strobes and the completion come a cycle
+       later. Every difference rejects more and stores less, but the
+       specification, the reference model and the pipeline model state
+       today's boundaries.
+     - major
+     - The specification, the reference model and the pipeline model
+       change first, and the testbench follows.
+     - proposal not made
+   * - O4
+     - The stage, delayed free and take registers have no reset. A take
+       captured at the reset edge can count a stale FLUSH_ACK as the
+       answer to the reset's FLUSH if the reset is one cycle long.
+     - minor
+     - Give each new register a synchronous reset.
+     - proposal not made
+   * - O5
+     - ready_pin still reads count_next, whose pop term passes through
+       the FIFO head and the lanes' credits in the west.
+     - minor
+     - Drop the pop term (fifo_count + fifo_push + pin_valid + 2 <= 6),
+       which is still safe and keeps one command a cycle.
+     - proposal not made
+   * - O6
+     - The FIFO's depth is set twice in u_owncmd, as FIFO_DEPTH and as the
+       instance's DEPTH, and its full output is unconnected, so raising
+       only one of them lets ready admit six entries into four. The
+       barrier fit must keep reading the pin register. Five entries match
+       today's headroom. The change adds about 315 flops, not 214.
+     - minor
+     - Tie the instance's depth to FIFO_DEPTH and add an assertion that
+       nothing is pushed into a full FIFO without a pop.
+     - proposal not made
+   * - O7
+     - Both fence rounds' ACKs pass the stage register, so
+       invalidate_cycles moves from 266 to about 268 against 272.
+     - minor
+     - Measure it again on the bench.
+     - proposal not made
+   * - O8
+     - ACKs wait behind INSERTs at own_ins_ready, today and after the
+       change. The lanes' credits do not wait for an owner ACK in the
+       code read, so no deadlock was found, but nothing checks it.
+     - minor
+     - Not changed.
+     - weakness
+
+The reviewer also found the ready path alone closed by a smaller change:
+ready_pin from registers alone, init_done and count_next + 2 <= 4, with no
+stage and the FIFO left at four entries. It keeps one command a cycle while
+the bus drains, needs no change of the check's cycle, and is the change of
+experiment X23 (run log, section 2.17). The check paths from the pin
+register still need a register near the check, or the command's data
+register placed beside the check and loaded every cycle, with pin_valid
+and ready_pin at the pins. Neither has been made or measured.
