@@ -36,11 +36,11 @@ The memories' power figures are estimates, 1.5 mW for each fakeram7_128x64, 4 mW
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10, of the top floorplan change as R1 to R11, of the register port's pin change as P1 to P7, of a patch queue arrangement that was withdrawn as Q1 to Q8, of the top supply grid as G1 to G6, the findings from reading run T14 as C1 to C9, the review of the clock distribution change as Z1 to Z11, of the memory split and routed repair as B1 to B12, and of a placement change that was not taken as K1 to K11), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command in its recorded and its release run, and passing the own checks that judge a single level. `make signoff` ran once in a clean clone of the release commit (T19, finding C8) and reached a verdict at both levels. On T19's final top the scan flush through all nine chains, the four-state runs, the level figures, the floorplan check, the bump feed points, the withdrawn-shape check and the nested-memory DRC check pass. `make handoff` built the hand-off views of both levels from T19's final databases with their manifest, and its latency, port and withdrawn-shape checks pass. The integration notes (`doc/integration.rst`) cover placement, pins, power, clocks, resets, owners, test, the views and every open row, with T19's figures.
+Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10, of the top floorplan change as R1 to R11, of the register port's pin change as P1 to P7, of a patch queue arrangement that was withdrawn as Q1 to Q8, of the top supply grid as G1 to G6, the findings from reading run T14 as C1 to C9, the review of the clock distribution change as Z1 to Z11, of the memory split and routed repair as B1 to B12, of a placement change that was not taken as K1 to K11, and of a proposed owner command stage as O1 to O8), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command in its recorded and its release run, and passing the own checks that judge a single level. `make signoff` ran once in a clean clone of the release commit (T19, finding C8) and reached a verdict at both levels. On T19's final top the scan flush through all nine chains, the four-state runs, the level figures, the floorplan check, the bump feed points, the withdrawn-shape check and the nested-memory DRC check pass. `make handoff` built the hand-off views of both levels from T19's final databases with their manifest, and its latency, port and withdrawn-shape checks pass. The integration notes (`doc/integration.rst`) cover placement, pins, power, clocks, resets, owners, test, the views and every open row, with T19's figures.
 
 Open, each listed with its reason and figure in `signoff/pending` (figures of T19): the top's setup (-113.8 ps at SS and -7.8 ps at TT) and hold at FF (-2.9 ps at 5 endpoints); clock slew up to 61.5 ps at 8 clock pins; data slew at 12 pins, worst 0.37 ns; the top's static drop at the bump sites (1.57% on VDD against 1.5%, 2.03% with the slice's), whose worst point lies where sign-off draws each slice's current at the middle of its M6 supply pins, after three attempts; and flat timing across the hierarchy, which fails on skew at SS (56.0 ps against 55.5 ps) and as the top does. The slices' internal paths read in flat timing as in the slice's own sign-off (+4.5 ps setup, +4.2 ps hold in run T17), so the slice keeps its margins (finding C9). The top's drc row is a tool item: its 526 M4.W.3 markers all lie on the slices' memories, whose LEF pins the top's drc does not draw inside the slice's GDS, while the slice's own run on the same GDS passes; `scripts/check_nested_drc.py` stands in and passes.
 
-The worst setup paths of the top run from the owner command pins on the east edge into logic 250 to 350 um west of them. own_ins_valid reaches u_owncmd.ready_pin_reg, beside the pins, through gates that lie beside the owner command entries, and the command in the pin register is checked against the tracker's slot table in the cycle after it is accepted. Nine placements against these paths (X16 to X24: owner pins in the east opening, a free queue gap, grouped or hand-placed link pins, a rewritten ready choice, a second placement behind the port registers with and without their input gates, ready from registers alone, and scan_en held during placement) did not remove them. Their figures after placement ranged from -7.5 to -244.1 ps, and moved by up to 107 ps between netlists that differ only in the mapper's choices (run log, sections 2.16 and 2.17). A fix needs a register stage between the pin register and its check, or the check beside the pins, which changes the plan and has not been made. T19's routed repair ran one round, because each round routes the whole top again (58 minutes in T19). A grid with M7 every 2.7 um over the slices reached 1.22% on VDD on T14's routed top but was not taken, because almost all of its gain lies in the way sign-off draws each slice's current at one point (finding G2). The weaknesses found by the reviews (W4, W5, W7, R1 to R11, P1, P2, P5 to P7, G2, G4 to G6, Z6, B4, B9, B11, B12, K4 and K9 in `doc/design_review.rst`) stand where they are marked as not changed.
+The worst setup paths of the top run from the owner command pins on the east edge into logic 250 to 350 um west of them. own_ins_valid reaches u_owncmd.ready_pin_reg, beside the pins, through gates that lie beside the owner command entries, and the command in the pin register is checked against the tracker's slot table in the cycle after it is accepted. Nine placements against these paths (X16 to X24: owner pins in the east opening, a free queue gap, grouped or hand-placed link pins, a rewritten ready choice, a second placement behind the port registers with and without their input gates, ready from registers alone, and scan_en held during placement) did not remove them. Their figures after placement ranged from -7.5 to -244.1 ps, and moved by up to 107 ps between netlists that differ only in the mapper's choices (run log, sections 2.16 and 2.17). A fix needs a register stage between the pin register and its check, or the check beside the pins, which changes the plan and has not been made. A proposed stage was reviewed (findings O1 to O8), and it needs those fixes and a new specification of the check's cycle before it can be made. T19's routed repair ran one round, because each round routes the whole top again (58 minutes in T19). A grid with M7 every 2.7 um over the slices reached 1.22% on VDD on T14's routed top but was not taken, because almost all of its gain lies in the way sign-off draws each slice's current at one point (finding G2). The weaknesses found by the reviews (W4, W5, W7, R1 to R11, P1, P2, P5 to P7, G2, G4 to G6, Z6, B4, B9, B11, B12, K4, K9 and O8 in `doc/design_review.rst`) stand where they are marked as not changed.
 
 ## Release 1.0
 
