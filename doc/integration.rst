@@ -48,8 +48,12 @@ layout.
 2.2 Pins
 --------
 
-Every port is registered at its pin. The pins are grouped by interface on
-three edges, as Table 2 shows. The north edge has no pin.
+Every port is registered at its pin, except own_ins_valid and own_ins_data,
+whose registers stand beside their readers up to 350 um west of the east
+edge. Their input paths are the longest inside the top, but they stay
+within the 0.63 ns that the plan leaves inside own_ins. The pins are
+grouped by interface on three edges, as Table 2 shows. The north edge has
+no pin.
 
 Table 2. Pin edges of rmap_top.
 

@@ -369,3 +369,21 @@ that lies more than 50 um from the nearest of its pins after global
 placement is moved beside that pin. A slice-to-slice
 hop over the M6 band is about 100 ps, well inside the 0.55 ns that the
 partition gives the top.
+
+The owner command input is the one exception. The insert check, the FLUSH
+accounting, the entry FIFO and its credits read the command register in the
+cycle after acceptance, and they lie 250 to 350 um west of the east pins,
+beside the lanes that the insert bus feeds. With the register at the pins,
+that cycle carried both the wire and the check, and the ready register's
+next value crossed the die twice, from own_ins_valid to the count and back
+(113.8 ps short at SS in run T19). The registers of own_ins_valid and
+own_ins_data (pin_valid and pin_command) are therefore left where the
+placer puts them, beside their readers, and the 0.63 ns inside own_ins
+carries up to 350 um of wire from the pins, about 0.35 ns at SS.
+pin_command loads whenever own_ins_valid is high, so that its enable comes
+from the pin alone. own_ins_ready stays registered at its pin and is
+computed from registers alone: it is high in the next cycle when the FIFO,
+after this cycle's push and pop, holds at most two of its four entries.
+One entry is therefore held in reserve while no command is accepted, and
+one command a cycle is still taken while the insert bus drains one entry a
+cycle.

@@ -12,11 +12,12 @@ proc env_or {name default} {
 }
 
 # Ports and their clocks. Every port is registered at its pin, so a few of
-# each interface stand for the rest.
+# each interface stand for the rest. The owner command input, whose
+# registers stand beside their readers, has two.
 set default_ports {
   rmap_top {
     pcie_req_valid:clk_core pcie_req_last:clk_core pcie_cpl_ready:clk_core
-    own_ins_valid:clk_core own0_rec_ready:clk_core reg_req:clk_reg reg_wdata[0]:clk_reg
+    own_ins_valid:clk_core own_ins_data[88]:clk_core own0_rec_ready:clk_core reg_req:clk_reg reg_wdata[0]:clk_reg
     pcie_req_ready:clk_core pcie_cpl_valid:clk_core own0_rec_valid:clk_core
     own_ins_ready:clk_core reg_ack:clk_reg reg_rdata[0]:clk_reg
   }

@@ -92,7 +92,9 @@ set place_tie_separation 1.0
 # than place_port_reach um (place.tcl).
 set place_port_reach  50.0
 set place_port_depth  6
-set place_port_skip   {^(clk_|rst_|scan_|test_mode)}
+# The owner command's input registers stand beside their readers in the
+# west, since the check and the entries read them in the next cycle.
+set place_port_skip   {^(clk_|rst_|scan_|test_mode|own_ins_valid|own_ins_data)}
 set place_repair    1
 set setup_margin_ps   0
 set hold_margin_ps    10

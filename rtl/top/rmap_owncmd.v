@@ -70,8 +70,12 @@ module rmap_owncmd (
     end
   end
 
+  // The command register loads whenever own_ins_valid is high and is read
+  // only while pin_valid is high. With the pin alone as its enable it can
+  // stand beside its readers, 250 to 350 um west of the pins, and the pin's
+  // budget carries the wire.
   always @(posedge clk) begin
-    if (accept) begin
+    if (own_ins_valid) begin
       pin_command <= own_ins_data[88:0];
     end
   end
@@ -281,6 +285,9 @@ module rmap_owncmd (
 
   wire [3:0] count_next = {1'b0, fifo_count} + {3'd0, fifo_push} - {3'd0, fifo_pop};
 
+  // ready_pin reads registers alone, so that own_ins_valid at the east pins
+  // does not reach the count in the west. One entry stays in reserve while
+  // no command is accepted.
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_pin             <= 1'b0;
@@ -288,7 +295,7 @@ module rmap_owncmd (
       rejected_out          <= 1'b0;
       unexpected_out        <= 1'b0;
     end else begin
-      ready_pin             <= init_done & ((count_next + {3'd0, accept} + 4'd1) <= {1'b0, FIFO_DEPTH});
+      ready_pin             <= init_done & ((count_next + 4'd2) <= {1'b0, FIFO_DEPTH});
       dropped_out           <= dropped;
       rejected_out          <= insert_reject;
       unexpected_out        <= unexpected;
