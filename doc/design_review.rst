@@ -1322,3 +1322,91 @@ experiment X23 (run log, section 2.17). The check paths from the pin
 register still need a register near the check, or the command's data
 register placed beside the check and loaded every cycle, with pin_valid
 and ready_pin at the pins. Neither has been made or measured.
+
+15 Review of the owner command registers beside their readers
+===============================================================
+
+The change of commit c689f41 computes ready_pin from registers alone,
+loads pin_command whenever own_ins_valid is high, and lets the placer put
+the registers of own_ins_valid and own_ins_data beside their readers
+(run log, section 2.18). A reviewer who had only the requirements, the
+interface specification (sections 5.2, 9.3 and 10), plan section 8 and the
+diff worked cases through it, and ran a simulation of u_owncmd with four
+lanes, the FIFO, the credit counters and a model of the slice ports
+(Icarus, about 40,000 cycles for each of four seeds, with core resets in
+mid-traffic and unknown data on own_ins_data while valid is low). Each of
+its checks (entry FIFO overflow, a per-slice scoreboard of inserts, unknown
+control outputs after reset, and a cycle trace against the old version)
+failed on a broken copy. Table 14 lists the findings. The top-level
+testbench, the gather and the patch queues were not part of that
+simulation, so D1's deadlock is argued, not simulated at the top.
+
+Table 14. Findings on the owner command registers beside their readers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - D1
+     - With three entries waiting (lane 0's slice stalled, as in a WALK)
+       and no command in the pin register, ready_pin stays low, where the
+       old rule (count, accepted command and one more within four) let a
+       FLUSH_ACK in. An owner that holds its FLUSH_ACK takes no second
+       FLUSH, so a second FLUSH behind records that fill its patch queue
+       can stop the slice's walk and the whole link for good. Simulated:
+       the FLUSH_ACK was not accepted in 300 cycles.
+     - major
+     - The entry FIFO has five entries, and ready_pin is high when at
+       most three are left after this cycle's push and pop. ready is then
+       high wherever the old rule had it high. The reviewer's harness
+       accepted the FLUSH_ACK at the first edge, and a copy with one entry
+       of reserve less overflowed the FIFO.
+     - review harness; top testbench (16 of 16 items)
+   * - D2
+     - The register-only rule with four entries took 1.4% longer on
+       bursts of 8,000 inserts and 4.1 to 5.3% longer on 20,000 mixed
+       commands with random lane stalls.
+     - minor
+     - Fixed with D1. With five entries, bursts took 0.8% fewer cycles
+       than the old rule and the mixed commands 0.8 to 1.5% more, and
+       one command a cycle is kept while the bus drains one entry a cycle
+       (2,000 inserts in 2,030 cycles, as before).
+     - review harness
+   * - D3
+     - Plan section 8 still opened with every port registered at its pin,
+       and did not derive what is left of own_ins once the wire is inside.
+     - minor
+     - The section names the exception first and gives the inside of
+       own_ins in a table (0.13 ns left for 350 um of wire at SS).
+     - plan, section 8
+   * - D4
+     - The comment that pin_command is read only while pin_valid is high
+       is wrong: a barrier or MARK entry copies it in any cycle, and with
+       the new enable that can be a command offered but not yet accepted.
+       The slices ignore those fields (interface, section 7), and the
+       lane drops the slice field of control entries.
+     - minor
+     - Comment corrected. No change to the logic.
+     - review harness (scoreboard)
+   * - D5
+     - A FLUSH_ACK still waits behind INSERTs once the FIFO is full, with
+       or without this change, so the deadlock of D1 remains possible one
+       entry later: a fifth INSERT taken before the FLUSH_ACK fills the
+       FIFO and holds ready low while the lane stalls.
+     - major
+     - Not fixed. It needs a decision in the specification: a bound on
+       own_ins_ready, a separate path for ACKs and FLUSH_ACKs, or a
+       change to where an owner holds a FLUSH.
+     - weakness
+
+The reviewer found part 1 (the enable) cycle-exact against the old
+version in traces of ready, the ACK fields, the insert entries, the events
+and the FLUSH status, found no unknown control output after reset, and
+estimated 0.1 to 0.3 ns left on the moved input paths. Port-register skew,
+repeater placement along the 300 um route, the scan chains after the move
+and the netlist in four-state simulation were not checked by the reviewer.

@@ -362,28 +362,42 @@ reg\_\*         4.0 ns of 10 ns           5.97 ns
 slice ports     0.55 ns of 1.111 ns       0.53 ns
 =============== ========================= ============================================
 
-Every port of both levels is registered at its pin, so the inside of each
-budget is a clock-to-output or a setup and a short wire. The placer draws a
-port register towards the loads of its output, so at the top a register
-that lies more than 50 um from the nearest of its pins after global
-placement is moved beside that pin. A slice-to-slice
-hop over the M6 band is about 100 ps, well inside the 0.55 ns that the
-partition gives the top.
+Every port of both levels except own_ins_valid and own_ins_data is
+registered at its pin, so the inside of each budget is a clock-to-output or
+a setup and a short wire. The placer draws a port register towards the
+loads of its output, so at the top a register that lies more than 50 um
+from the nearest of its pins after global placement is moved beside that
+pin. A slice-to-slice hop over the M6 band is about 100 ps, well inside the
+0.55 ns that the partition gives the top.
 
-The owner command input is the one exception. The insert check, the FLUSH
+The owner command input is the exception. The insert check, the FLUSH
 accounting, the entry FIFO and its credits read the command register in the
 cycle after acceptance, and they lie 250 to 350 um west of the east pins,
 beside the lanes that the insert bus feeds. With the register at the pins,
 that cycle carried both the wire and the check, and the ready register's
 next value crossed the die twice, from own_ins_valid to the count and back
 (113.8 ps short at SS in run T19). The registers of own_ins_valid and
-own_ins_data (pin_valid and pin_command) are therefore left where the
-placer puts them, beside their readers, and the 0.63 ns inside own_ins
-carries up to 350 um of wire from the pins, about 0.35 ns at SS.
+own_ins_data (pin_valid and pin_command) therefore stand where the placer
+puts them, beside their readers, and the inside of own_ins carries the
+wire. Table 6 gives that path at SS for 350 um of wire, at about 0.1 ns per
+100 um once repeated.
+
+Table 6. Inside of own_ins at SS.
+
+=================================== ===========
+Item                                Time (ns)
+=================================== ===========
+Period less outside and uncertainty 0.631
+Wire from the pins                  0.35
+Enable tree of pin_command (89)    0.10
+Setup of the register               0.05
+Left                                0.13
+=================================== ===========
+
 pin_command loads whenever own_ins_valid is high, so that its enable comes
-from the pin alone. own_ins_ready stays registered at its pin and is
-computed from registers alone: it is high in the next cycle when the FIFO,
-after this cycle's push and pop, holds at most two of its four entries.
-One entry is therefore held in reserve while no command is accepted, and
-one command a cycle is still taken while the insert bus drains one entry a
-cycle.
+from the pin alone. own_ins_ready stays registered at its pin and reads
+registers alone: it is high in the next cycle when the entry FIFO, after
+this cycle's push and pop, holds at most three entries. The FIFO has five
+entries, one more than when ready also read own_ins_valid, so that a command
+accepted in the same cycle still fits and ready is never low where the
+four-entry FIFO would have taken the command.

@@ -50,7 +50,7 @@ module rmap_owncmd (
   localparam [1:0] CMD_FLUSH_ACK = 2'd2;
   localparam [1:0] KIND_FLUSH    = 2'd3;
 
-  localparam [2:0] FIFO_DEPTH    = 3'd4;
+  localparam [2:0] FIFO_DEPTH    = 3'd5;
 
   // ---------------------------------------------------------------------------
   // Pin register
@@ -70,10 +70,11 @@ module rmap_owncmd (
     end
   end
 
-  // The command register loads whenever own_ins_valid is high and is read
-  // only while pin_valid is high. With the pin alone as its enable it can
-  // stand beside its readers, 250 to 350 um west of the pins, and the pin's
-  // budget carries the wire.
+  // The command register loads whenever own_ins_valid is high, so that its
+  // enable comes from the pin alone and the register can stand beside its
+  // readers, 250 to 350 um west of the pins. Its readers act on it in the
+  // cycle after acceptance. Barrier and MARK entries copy it in other
+  // cycles, into fields that the slices ignore.
   always @(posedge clk) begin
     if (own_ins_valid) begin
       pin_command <= own_ins_data[88:0];
@@ -214,7 +215,7 @@ module rmap_owncmd (
 
   rmap_fifo #(
     .WIDTH      (107),
-    .DEPTH      (4),
+    .DEPTH      (FIFO_DEPTH),
     .COUNT_BITS (3)
   ) u_entries (
     .clk        (clk),
@@ -286,8 +287,9 @@ module rmap_owncmd (
   wire [3:0] count_next = {1'b0, fifo_count} + {3'd0, fifo_push} - {3'd0, fifo_pop};
 
   // ready_pin reads registers alone, so that own_ins_valid at the east pins
-  // does not reach the count in the west. One entry stays in reserve while
-  // no command is accepted.
+  // does not reach the count in the west. It allows for a command accepted
+  // in this cycle whether or not one is, and the fifth entry keeps the room
+  // that the four-entry FIFO had when ready also read own_ins_valid.
   always @(posedge clk) begin
     if (!rst_n) begin
       ready_pin             <= 1'b0;
