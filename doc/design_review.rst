@@ -814,8 +814,14 @@ Table 9. Findings from reading run T14.
        whose inputs also come from the owner command entries. X16 to X24
        did not help (run log, sections 2.16 and 2.17). The paths need a
        register stage between the pin register and its check, or the
-       check beside the pins, which changes the plan.
-     - experiment X12, runs T16 to T19, experiments X20 to X24, open
+       check beside the pins, which changes the plan. Commits c689f41 and
+       d69d9e7 put the owner command's input registers beside their
+       readers and compute ready from registers alone (findings D1 to
+       D5). In T20 no owner command path misses setup, and the worst
+       miss (-77.6 ps) runs from own1_rec_ready into patch queue 1's
+       output register through hold buffers of the routed repair.
+     - experiment X12, runs T16 to T19, experiments X20 to X31, run
+       T20; the other port paths open
    * - C4
      - Net _15466_ runs unbuffered with 10 loads and slews to 1.62 ns.
        It is the inverted test_mode, which the flow's constraints hold at

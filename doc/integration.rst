@@ -11,8 +11,10 @@ with eight fakeram7_128x64 memories each, and four memories of its own: the
 fakeram7_64x256 request buffer and one fakeram_256x128 patch queue for each
 owner. What the block does at its ports is the Egret-RMAP interface
 specification. The figures below come from the final databases of release
-run T19 (commit 7221dc2) unless another run is named. The top is not signed
-off, and section 10 lists what is open.
+run T19 (commit 7221dc2) unless another run is named. Release run T20
+(commit d69d9e7) changed only the owner command intake, and its sign-off
+figures are in the run log, section 2.19. The top is not signed off, and
+section 10 lists what was open in T19.
 
 Table 1 summarises the macro.
 

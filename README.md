@@ -4,47 +4,47 @@ Egret-RMAP is the SmartNIC's ATS reverse-lookup index. For every IOVA page that 
 
 ![Routed slice: eight 128x64 index and dependent-table macros in facing pairs, logic in the middle, the M6 band hatched](runs/rmap_slice_final.png)
 
-The design is **not signed off**. Release 1.0 is commit `7221dc2`. `make signoff` ran once in a clean clone of that commit, with no other commit in between (release run T19, 27 December 2026, 3 hours 56 minutes), and built both levels to GDS. The slice's recorded run gives **SIGNOFF PASS** (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge, lock because the clone had no locked limits beside it at that point) and its release run `signoff run signoff/rmap_slice.toml --release` gives **SIGNOFF PASS** (29 checks passed, lock and record among them). The top's recorded run gives **SIGNOFF OPEN**: 24 checks passed, and slack, clocks, electrical, ir and drc are open on their pending rows. Its release run gives **SIGNOFF FAIL**, since a release run fails every open row, the tool row too. Setup misses by 113.8 ps at SS (86 endpoints, the worst behind own_ins_valid) and 7.8 ps at TT, and hold by 2.9 ps at FF (5 endpoints). Clock slew is up to 61.5 ps at 8 clock pins, and every port register is within its skew limit. 12 pins miss the data slew limit, by at most 50 ps. The static drop at the bump sites is 1.57% on VDD against the top's 1.5%. The deck finds 526 markers of one M4 rule, all on the memories inside the slices, whose pins the top's drc does not draw. LVS, equivalence with the RTL and the other checks pass. Of the own checks, flat timing across the hierarchy fails (skew 56.0 ps at SS against 55.5 ps, and as the top does), and the others pass. `make handoff` built the views of both levels from T19's final databases. Every miss is listed with its figure in `signoff/pending`.
+The design is **not signed off**. The latest clean build is release run T20 of commit `d69d9e7` (27 December 2026, 3 hours 38 minutes): `make signoff` in a clean clone of that commit, with no other commit in between, built both levels to GDS. The slice's recorded run gives **SIGNOFF PASS** (28 checks passed, lock among them). The top's recorded run gives **SIGNOFF OPEN**: 24 checks passed, and slack, clocks, electrical, ir and drc are open on their pending rows. Setup misses by 77.6 ps at SS (84 endpoints, most into the patch queues' output registers), and passes at TT. Hold passes at every corner. Clock slew is up to 80.8 ps at one clock pin at TT, and two owner command registers lie 3 ps outside the port-register skew window. 15 pins miss the data slew limit at SS, the worst at the inputs of three leaf buffers of the clock tree. The static drop at the bump sites is 1.57% on VDD against the top's 1.5%. The deck finds 494 markers of one M4 rule, all on the memories inside the slices, whose pins the top's drc does not draw. LVS, equivalence with the RTL and the other checks pass. Of the own checks, flat timing fails (skew across the hierarchy up to 103.0 ps against 55.5 ps, setup -80.7 ps at SS, hold -1.5 ps at FF), and the others pass. `make handoff` built the views of both levels from T20's final databases. Every miss is listed with its figure in `signoff/pending`. Release 1.0 (commit `7221dc2`, release run T19) is described below.
 
-The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. Every implementation and sign-off figure below comes from release run T19 (commit `7221dc2`, run log section 2.17) unless another run is named, and the bench figures from the RTL of commit `4ab44d5`. T19 reproduced the slice of run S10 and the top of run T18 to the last digit. Commits after `7221dc2` change records and documents only.
+The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The one made since is the owner command intake of commits `c689f41` and `d69d9e7`: its input registers stand beside their readers, ready comes from registers alone, and its entry FIFO has five entries (run log, sections 2.18 and 2.19). Every implementation and sign-off figure below comes from release run T20 (commit `d69d9e7`, run log section 2.19) unless another run is named, and the bench figures from the RTL of commit `d69d9e7`. T20 reproduced the slice of runs S10 and T19 to the last digit. Commits after `d69d9e7` change records and documents only.
 
-![Routed top of release run T19: the four slices in a 2 x 2 array, the request buffer on the west edge, the three patch queues in the east strip, and the top's logic in the strips and channels](runs/rmap_top_final.png)
+![Routed top of release run T20: the four slices in a 2 x 2 array, the request buffer on the west edge, the three patch queues in the east strip, and the top's logic in the strips and channels](runs/rmap_top_final.png)
 
 ## Targets and results
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | clk_core, slice | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, both modes, SS and FF | setup +2.4 ps, hold +4.2 ps (sign-off, extracted, 5% OCV) | slice sign-off, runs S10 and T19 |
-| clk_core, top | as above | setup -113.8 ps at SS, hold +19.9 ps at SS and -2.9 ps at FF (sign-off, extracted); flat across the hierarchy setup -125.9 ps at SS, hold -2.9 ps at FF, clock skew up to 56.0 ps | top sign-off and flat timing, run T19 |
+| clk_core, top | as above | setup -77.6 ps at SS, met at TT; hold +0.4 ps at FF, met at SS and TT (sign-off, extracted); flat across the hierarchy setup -80.7 ps at SS, hold -1.5 ps at FF, clock skew up to 103.0 ps | top sign-off and flat timing, run T20 |
 | Lookup latency | at most 7 cycles | 7 | slice bench, all runs |
 | lookup_cycles | at most 1024 | 1024 | slice bench, workload |
 | insert_cycles | at most 1024 | 1020 | slice bench, workload |
 | walk_cycles | at most 256 | 256 | slice bench, workload |
 | invalidate_cycles | at most 272 | 266 | top bench, workload |
-| SLVT share | at most 32% at each level | slice 3.74% of 23,864 cells; top 4.56% of 40,106 cells; whole block 3.98% | make levels, run T19 |
+| SLVT share | at most 32% at each level | slice 3.74% of 23,864 cells; top 2.72% of 40,050 cells; whole block 3.44% | make levels, run T20 |
 | Slice outline | 1.5:1 at 54% starting utilisation | 130.84 x 87.21 um, 1.500:1, 54.6% | check_floorplan on the final slice |
 | Top outline | 2:1, channels at most 12 um | 401.22 x 200.61 um, 2.000:1, channels 11.81 um | check_floorplan |
-| Routing layers | slice M1 to M6 with a third of M6 free, top to M7 | slice routed on M1 to M6 with 0 router violations and the band free; top routed to M7 with 0 router violations, and the deck finds 526 markers of M4.W.3 on the slices' memories | check_floorplan and sign-off, run T19 |
+| Routing layers | slice M1 to M6 with a third of M6 free, top to M7 | slice routed on M1 to M6 with 0 router violations and the band free; top routed to M7 with 0 router violations, and the deck finds 494 markers of M4.W.3 on the slices' memories | check_floorplan and sign-off, run T20 |
 | Slice size | about 24,000 placed instances | 19,405 after placement, 23,864 with the clock tree and hold buffers | run S10 |
-| Top size | about 16,000 own instances estimated, about 32,000 planned from the first synthesis | 32,611 after placement, 40,106 routed and repaired | run T19 |
-| Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | slice 0.456% on VDD, 0.385% on VSS; top fed at its bump sites 1.57% on VDD, VSS under 1.5%; 2.03% on VDD together | sign-off, run T19 |
-| Withdrawn shape | no 256x64 anywhere | none in any netlist, database, GDS or view of either level, or in the kit copy | check_withdrawn and make handoff, run T19 |
-| Scan | every chain shifts | slice: 8 chains of 539 and 540 flops; top: 9 chains, 8 of them through the four slices, all flushed on the final netlists | make scan-flush, run T19 |
-| Control outputs after reset | never unknown | none unknown on RTL and final netlists of both levels | make xcheck, run T19 |
+| Top size | about 16,000 own instances estimated, about 32,000 planned from the first synthesis | 32,599 after placement, 40,050 routed and repaired | run T20 |
+| Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | slice 0.456% on VDD, 0.385% on VSS; top fed at its bump sites 1.57% on VDD, VSS under 1.5%; 2.03% on VDD together | sign-off, run T20 |
+| Withdrawn shape | no 256x64 anywhere | none in any netlist, database, GDS or view of either level, or in the kit copy | check_withdrawn and make handoff, run T20 |
+| Scan | every chain shifts | slice: 8 chains of 539 and 540 flops; top: 9 chains, 8 of them through the four slices, all flushed on the final netlists | make scan-flush, run T20 |
+| Control outputs after reset | never unknown | none unknown on RTL and final netlists of both levels | make xcheck, run T20 |
 
-The memories' power figures are estimates, 1.5 mW for each fakeram7_128x64, 4 mW for the fakeram7_64x256 and 3 mW for each fakeram_256x128, and their timing views are typical only. The static drop, the power (114.22 mW for the whole block in T19) and the timing of the paths into and out of the memories rest on them, so those figures are estimates too.
+The memories' power figures are estimates, 1.5 mW for each fakeram7_128x64, 4 mW for the fakeram7_64x256 and 3 mW for each fakeram_256x128, and their timing views are typical only. The static drop, the power (113.88 mW for the whole block in T20) and the timing of the paths into and out of the memories rest on them, so those figures are estimates too.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10, of the top floorplan change as R1 to R11, of the register port's pin change as P1 to P7, of a patch queue arrangement that was withdrawn as Q1 to Q8, of the top supply grid as G1 to G6, the findings from reading run T14 as C1 to C9, the review of the clock distribution change as Z1 to Z11, of the memory split and routed repair as B1 to B12, of a placement change that was not taken as K1 to K11, and of a proposed owner command stage as O1 to O8), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command in its recorded and its release run, and passing the own checks that judge a single level. `make signoff` ran once in a clean clone of the release commit (T19, finding C8) and reached a verdict at both levels. On T19's final top the scan flush through all nine chains, the four-state runs, the level figures, the floorplan check, the bump feed points, the withdrawn-shape check and the nested-memory DRC check pass. `make handoff` built the hand-off views of both levels from T19's final databases with their manifest, and its latency, port and withdrawn-shape checks pass. The integration notes (`doc/integration.rst`) cover placement, pins, power, clocks, resets, owners, test, the views and every open row, with T19's figures.
+Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10, of the top floorplan change as R1 to R11, of the register port's pin change as P1 to P7, of a patch queue arrangement that was withdrawn as Q1 to Q8, of the top supply grid as G1 to G6, the findings from reading run T14 as C1 to C9, the review of the clock distribution change as Z1 to Z11, of the memory split and routed repair as B1 to B12, of a placement change that was not taken as K1 to K11, of a proposed owner command stage as O1 to O8, and of the owner command registers beside their readers as D1 to D5), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command in its recorded and its release run, and passing the own checks that judge a single level. `make signoff` ran in a clean clone of one commit twice (T19 for release 1.0, finding C8, and T20) and reached a verdict at both levels. On T20's final top the scan flush through all nine chains, the four-state runs, the level figures, the floorplan check, the bump feed points, the withdrawn-shape check and the nested-memory DRC check pass. `make handoff` built the hand-off views of both levels from T20's final databases with their manifest, and its latency, port and withdrawn-shape checks pass. The integration notes (`doc/integration.rst`) cover placement, pins, power, clocks, resets, owners, test, the views and every open row; their figures are T19's except where T20 is named.
 
-Open, each listed with its reason and figure in `signoff/pending` (figures of T19): the top's setup (-113.8 ps at SS and -7.8 ps at TT) and hold at FF (-2.9 ps at 5 endpoints); clock slew up to 61.5 ps at 8 clock pins; data slew at 12 pins, worst 0.37 ns; the top's static drop at the bump sites (1.57% on VDD against 1.5%, 2.03% with the slice's), whose worst point lies where sign-off draws each slice's current at the middle of its M6 supply pins, after three attempts; and flat timing across the hierarchy, which fails on skew at SS (56.0 ps against 55.5 ps) and as the top does. The slices' internal paths read in flat timing as in the slice's own sign-off (+4.5 ps setup, +4.2 ps hold in run T17), so the slice keeps its margins (finding C9). The top's drc row is a tool item: its 526 M4.W.3 markers all lie on the slices' memories, whose LEF pins the top's drc does not draw inside the slice's GDS, while the slice's own run on the same GDS passes; `scripts/check_nested_drc.py` stands in and passes.
+Open, each listed with its reason and figure in `signoff/pending` (figures of T20): the top's setup at SS (-77.6 ps, 84 endpoints, the worst from own1_rec_ready into patch queue 1's output register through three hold buffers of the routed repair); clock slew up to 80.8 ps at one clock pin at TT, and two owner command registers 58.6 ps from the port registers' mean arrival against 55.55 ps; data slew at 15 pins at SS, the worst at the inputs of three leaf buffers of the clock tree (0.38 ns) and the others on data nets into u_gather's record FIFO of slice 0; the top's static drop at the bump sites (1.57% on VDD against 1.5%, 2.03% with the slice's), whose worst point lies where sign-off draws each slice's current at the middle of its M6 supply pins, after three attempts; and flat timing across the hierarchy, which fails on skew (the top's registers arrive from 483.3 to 617.4 ps at SS and the slices' from 492.2 to 548.3 ps), on setup at SS and on hold at FF. The slices' internal paths read in flat timing as in the slice's own sign-off (+4.5 ps setup, +4.2 ps hold in run T17), so the slice keeps its margins (finding C9). The top's drc row is a tool item: its 494 M4.W.3 markers all lie on the slices' memories, whose LEF pins the top's drc does not draw inside the slice's GDS, while the slice's own run on the same GDS passes; `scripts/check_nested_drc.py` stands in and passes. The row was tried again on T19's GDS with the same 526 markers.
 
-The worst setup paths of the top run from the owner command pins on the east edge into logic 250 to 350 um west of them. own_ins_valid reaches u_owncmd.ready_pin_reg, beside the pins, through gates that lie beside the owner command entries, and the command in the pin register is checked against the tracker's slot table in the cycle after it is accepted. Nine placements against these paths (X16 to X24: owner pins in the east opening, a free queue gap, grouped or hand-placed link pins, a rewritten ready choice, a second placement behind the port registers with and without their input gates, ready from registers alone, and scan_en held during placement) did not remove them. Their figures after placement ranged from -7.5 to -244.1 ps, and moved by up to 107 ps between netlists that differ only in the mapper's choices (run log, sections 2.16 and 2.17). A fix needs a register stage between the pin register and its check, or the check beside the pins, which changes the plan and has not been made. A proposed stage was reviewed (findings O1 to O8), and it needs those fixes and a new specification of the check's cycle before it can be made. T19's routed repair ran one round, because each round routes the whole top again (58 minutes in T19). A grid with M7 every 2.7 um over the slices reached 1.22% on VDD on T14's routed top but was not taken, because almost all of its gain lies in the way sign-off draws each slice's current at one point (finding G2). The weaknesses found by the reviews (W4, W5, W7, R1 to R11, P1, P2, P5 to P7, G2, G4 to G6, Z6, B4, B9, B11, B12, K4, K9 and O8 in `doc/design_review.rst`) stand where they are marked as not changed.
+The worst setup paths of T19 ran from the owner command pins on the east edge into logic 250 to 350 um west of them, and nine placements (X16 to X24) did not remove them. Commits `c689f41` and `d69d9e7` removed them without changing any cycle of the insert check: the owner command's input registers stand beside their readers and the input budget carries the wire, ready is computed from registers alone, and the entry FIFO has a fifth entry so that ready is high wherever it was before (review findings D1 to D5). Setup after global routing went from -204.4 to -40.4 ps, hold passes at sign-off, and the owner command paths are gone from the misses (run log, sections 2.18 and 2.19). Three further placements (X28 to X30) showed figures moving by up to 280 ps between netlists and placements that differ little. T20's routed repair ran one round, because each round routes the whole top again (44 minutes in T20), and a last repair that kept the other wires stopped in detailed routing on pins that it had not touched (experiment F1). A grid with M7 every 2.7 um over the slices reached 1.22% on VDD on T14's routed top but was not taken, because almost all of its gain lies in the way sign-off draws each slice's current at one point (finding G2). The weaknesses found by the reviews (W4, W5, W7, R1 to R11, P1, P2, P5 to P7, G2, G4 to G6, Z6, B4, B9, B11, B12, K4, K9, O8 and D5 in `doc/design_review.rst`) stand where they are marked as not changed.
 
 ## Release 1.0
 
-Release 1.0 is commit `7221dc2`. It is **not signed off**: the top misses setup, hold, clock slew, data slew and static drop, flat timing fails, and the top's drc row is a tool row, as listed under "What is closed and what is open". Setup and the static drop have each been missed by three or more different attempts (run log, sections 2.13 to 2.17). Hold, clock slew and data slew came down from T14's -121.7 ps, 361.8 ps and 1.62 ns to the figures above over runs T16 to T18, and were not attempted again after T18's repair round. The release went on from the best routed databases, those of run T19.
+Release 1.0 is commit `7221dc2`. It is **not signed off**: in its release run T19 the top missed setup (-113.8 ps at SS), hold (-2.9 ps at FF), clock slew (61.5 ps at 8 pins), data slew (12 pins) and static drop (1.57%), flat timing failed, and the top's drc row is a tool row. T20, of commit `d69d9e7`, supersedes these figures (see the table at the end of this section). Setup and the static drop have each been missed by three or more different attempts (run log, sections 2.13 to 2.17). Hold, clock slew and data slew came down from T14's -121.7 ps, 361.8 ps and 1.62 ns to the figures above over runs T16 to T18, and were not attempted again after T18's repair round. The release went on from the best routed databases, those of run T19.
 
 | Step in the clean clone of `7221dc2` | Verdict |
 |---|---|
@@ -55,7 +55,18 @@ Release 1.0 is commit `7221dc2`. It is **not signed off**: the top misses setup,
 | `signoff run signoff/rmap_top.toml --release` | SIGNOFF FAIL, 25 checks passed, slack, clocks, electrical, ir and drc failed |
 | `make handoff` | passes; GDS, LEF, netlists, Liberty and SPEF a corner and SDC a mode for both levels, with their manifest |
 
-The verdict lines are in `runs/rmap_top_t19_signoff.txt`, and the recorded figures in `runs/signoff.csv`.
+The verdict lines are in `runs/rmap_top_t19_signoff.txt`.
+
+Release run T20 is `make signoff` in a clean clone of `d69d9e7`, after the owner command change. No `--release` run was made for it.
+
+| Step in the clean clone of `d69d9e7` | Verdict |
+|---|---|
+| `make signoff`, slice: `signoff run signoff/rmap_slice.toml --record` | SIGNOFF PASS, 28 checks passed |
+| `make signoff`, top: `signoff run signoff/rmap_top.toml --record` | SIGNOFF OPEN, 24 checks passed, 5 open (slack, clocks, electrical, ir, drc) |
+| `make signoff`, own checks | flat timing fails; withdrawn shape, floorplans, bump feed points, nested-memory DRC, scan flush, four-state runs and level figures pass |
+| `make handoff` | passes, in 513 s |
+
+Its verdict lines are in `runs/rmap_top_t20_signoff.txt`, and the recorded figures of T20 in `runs/signoff.csv`.
 
 ## Tools
 
@@ -76,7 +87,7 @@ The project needs the machine's `signoff` command (the project's sign-off; confi
 | `make model` | the two Murphi models, outside CI |
 | `make bench-depth` | the slice's hit-heavy run at HAZARD_DEPTH 4, 8 and 16 |
 
-`build/` holds every build product and is not tracked. Every stage is redone only when the content of its inputs or its command line changes, so a stage built with another thread count is built again. The slice is built at `NUM_THREADS` (default 8) and the top at `THREADS_rmap_top` (default 12), the counts of T19, and `make handoff` with the defaults finds `make signoff`'s products current.
+`build/` holds every build product and is not tracked. Every stage is redone only when the content of its inputs or its command line changes, so a stage built with another thread count is built again. The slice is built at `NUM_THREADS` (default 8) and the top at `THREADS_rmap_top` (default 12), the counts of T19 and T20, and `make handoff` with the defaults finds `make signoff`'s products current.
 
 ## Layout of the repository
 
