@@ -15,8 +15,11 @@ set eco_setup_margin_ps  5
 set eco_slew_margin_pct  10
 set eco_slew_buffer      BUFx4_ASAP7_75t_R
 # A round that lowers neither the summed setup and hold TNS by this much (ps)
-# nor the count of data pins over their slew limit, or makes either of them
-# or the count of clock pins over their limit worse, ends the repair.
+# nor the count of pins over their slew limit, or makes either of them worse,
+# ends the repair. Data and clock pins count together, because each round
+# routes the clock nets again and moves a few clock pins either way, as in
+# trial X41, whose round 1 took data pins from 182 to 4 and clock pins from
+# 1 to 3.
 set eco_min_gain_ps      20
 
 # ------------------------------------------------------------------------------
@@ -344,12 +347,13 @@ proc eco_routed_repair {} {
       [eco_violation_count $::build_dir/reports/eco_violations_r$round.rpt]]
 
     set tns_gain [expr {[eco_tns $best_figures] - [eco_tns $figures]}]
-    set slew_gain [expr {[dict get $best_figures slew] - [dict get $figures slew]}]
+    set data_gain [expr {[dict get $best_figures slew] - [dict get $figures slew]}]
     set clock_gain [expr {[dict get $best_figures clock_slew] - [dict get $figures clock_slew]}]
-    if {$tns_gain < 0 || $slew_gain < 0 || $clock_gain < 0 ||
-        ($tns_gain < $::eco_min_gain_ps && $slew_gain == 0)} {
-      puts [format "eco: round %d gained %.1f ps of TNS, %d data and %d clock slew misses, round %d is kept" \
-        $round $tns_gain $slew_gain $clock_gain $best]
+    set slew_gain [expr {$data_gain + $clock_gain}]
+    puts [format "eco: round %d gained %.1f ps of TNS, %d data and %d clock slew misses" \
+      $round $tns_gain $data_gain $clock_gain]
+    if {$tns_gain < 0 || $slew_gain < 0 || ($tns_gain < $::eco_min_gain_ps && $slew_gain == 0)} {
+      puts "eco: round $best is kept"
       break
     }
     set best $round
