@@ -1602,3 +1602,89 @@ Table 16. Findings on the leaf copies, repeaters and port register pull.
      - weakness
      - Not fixed. Listed as a weakness.
      - weakness
+
+18 Review of the routed repair's round rule
+===========================================
+
+The routed repair keeps a round only if it gains on the summed TNS or on
+the data slew misses, and until this change a round that raised the count
+of clock pins over their slew limit ended the repair with the round before
+it kept (finding B7). Trial X41's round then kept the unrepaired database,
+although its round 1 took the summed TNS from -2,156 to -234 ps and the
+data slew misses from 182 to 4, because its clock slew misses rose from 1
+to 3 (run log, section 2.20). The change counts data and clock pins
+together. A reviewer who had only the requirements, sign-off's timing and
+closing help, the diff, the repair scripts, X41's repair log, rounds table
+and slew reports, its sign-off excerpt and the log of trial X42r (one more
+round from X41's round 1) worked cases through it. It loaded X41's routed
+and round 1 databases read-only to compare their clock nets, and ran no
+flow. Table 17 lists the findings.
+
+Table 17. Findings on the routed repair's round rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - Neither rule sees sign-off's clock slew item (60 ps at TT). The
+       repair counts pins over their Liberty limit (320 ps) at SS and FF
+       only, so u_owncmd.pin_command[4]_reg/CLK at 68.9 ps at TT in X41's
+       round 1 is in no figure, and 1,387 of 2,543 clock nets changed
+       length in that round without a pin change.
+     - major
+     - Not fixed. The repair would need the TT corner loaded and a count
+       of clock pins over 60 ps as a bound of its own. Listed as a
+       weakness.
+     - weakness
+   * - M2
+     - The sum trades data slew misses, which later rounds repair and
+       which fail at SS only in X41, for clock slew misses, which no round
+       repairs and which fail at SS, TT and FF (clock_balance_delay102/A
+       at 365, 353 and 347 ps).
+     - major
+     - Not fixed. A bound by corner (no corner gains a miss that the
+       best round lacked) would close it. Listed as a weakness.
+     - weakness
+   * - M3
+     - One clock pin that routing moves could stand in for the 20 ps TNS
+       gain, so a round gaining 10 ps of summed TNS with a worse hold at FF
+       would be kept.
+     - minor
+     - Only the data slew misses count towards a gain. Clock pins count
+       only in the sum that must not rise.
+     - trial X42r's figures
+   * - M4
+     - Worst slack is judged by neither rule: X42r's round took setup at
+       SS from -26.3 to -34.3 ps while cutting the summed TNS from 234 to
+       34 ps, and a round at -80 ps on one endpoint would be kept alike.
+     - minor
+     - A round that loses more than 20 ps of worst setup or hold slack at
+       SS or FF ends the repair.
+     - trial X42r's figures
+   * - M5
+     - The log names the kept round only when the repair ends early.
+     - weakness
+     - The kept round is logged after the loop.
+     - none needed
+   * - M6
+     - The slew report and the extraction describe the last measured
+       round, not the kept one (X41: round 0 kept, round 1's seven pins
+       in eco_slew.txt).
+     - weakness
+     - Each measured round keeps its slew report, and the kept round's is
+       copied over eco_slew.txt. The extraction stays the last round's,
+       which no later stage reads.
+     - none needed
+   * - M7
+     - The comment said clock pins move either way on the evidence of X41
+       alone, where they moved one way, and left out that no round repairs
+       a clock net.
+     - weakness
+     - The comment gives both trials and that fact.
+     - none needed

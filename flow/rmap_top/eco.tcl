@@ -8,18 +8,21 @@
 # Each round is extracted again before the next one starts.
 set eco_swaps            0
 # Each round routes the whole top again from its guides (about 45 minutes at
-# 12 threads), so make signoff runs one round, which fits a clean build of
-# both levels with both sign-off runs in under five hours.
-set eco_rounds           1
+# 12 threads). A second round (trial X42r, after trial X41's first) took hold
+# at FF from -16.8 to +6.9 ps and the summed TNS from -234 to -34 ps, and two
+# rounds still fit a clean build of both levels with both sign-off runs in
+# under five hours.
+set eco_rounds           2
 set eco_setup_margin_ps  5
 set eco_slew_margin_pct  10
 set eco_slew_buffer      BUFx4_ASAP7_75t_R
 # A round that lowers neither the summed setup and hold TNS by this much (ps)
-# nor the count of pins over their slew limit, or makes either of them worse,
-# ends the repair. Data and clock pins count together, because each round
-# routes the clock nets again and moves a few clock pins either way, as in
-# trial X41, whose round 1 took data pins from 182 to 4 and clock pins from
-# 1 to 3.
+# nor the count of data pins over their slew limit ends the repair, and so
+# does one that raises the TNS, the count of data and clock pins over their
+# limit together, or a corner's worst setup or hold slack by more than this.
+# No round repairs a clock net, but routing the clock nets again moved their
+# pins over the limit from 1 to 3 in trial X41's round and from 3 to 1 in
+# trial X42r's, so clock pins count only in the sum.
 set eco_min_gain_ps      20
 
 # ------------------------------------------------------------------------------
@@ -85,6 +88,19 @@ proc eco_report {label figures} {
     [dict get $figures slew] [dict get $figures clock_slew] [dict get $figures capacitance] \
     [dict get $figures cells] [dict get $figures slvt_pct]]
   puts $line
+}
+
+# Worst slack lost against the best round, over both kinds and corners
+proc eco_wns_loss {best figures} {
+  set loss 0.0
+  foreach corner $::corners {
+    foreach kind {setup hold} {
+      set before [expr {min(0.0, [dict get $best ${kind}_wns_$corner])}]
+      set after [expr {min(0.0, [dict get $figures ${kind}_wns_$corner])}]
+      set loss [expr {max($loss, $before - $after)}]
+    }
+  }
+  return $loss
 }
 
 proc eco_tns {figures} {
@@ -326,6 +342,7 @@ proc eco_routed_repair {} {
   set database $::build_dir/route.odb
   set start [clock seconds]
   set figures [eco_measure $database]
+  file copy -force $::build_dir/reports/eco_slew.txt $::build_dir/reports/eco_slew_m0.txt
   eco_report "r0 measured" $figures
   set rows [list [list 0 $figures {- - - -} - - [expr {[clock seconds] - $start}] -]]
   set best 0
@@ -341,6 +358,7 @@ proc eco_routed_repair {} {
     set start [clock seconds]
     set database $::build_dir/eco_r$round.odb
     set figures [eco_measure $database]
+    file copy -force $::build_dir/reports/eco_slew.txt $::build_dir/reports/eco_slew_m$round.txt
     eco_report "r$round measured" $figures
     lappend rows [list $round $figures [list $added $resized $swapped $unrouted] \
       $repair_time $route_time [expr {[clock seconds] - $start}] \
@@ -350,10 +368,11 @@ proc eco_routed_repair {} {
     set data_gain [expr {[dict get $best_figures slew] - [dict get $figures slew]}]
     set clock_gain [expr {[dict get $best_figures clock_slew] - [dict get $figures clock_slew]}]
     set slew_gain [expr {$data_gain + $clock_gain}]
-    puts [format "eco: round %d gained %.1f ps of TNS, %d data and %d clock slew misses" \
-      $round $tns_gain $data_gain $clock_gain]
-    if {$tns_gain < 0 || $slew_gain < 0 || ($tns_gain < $::eco_min_gain_ps && $slew_gain == 0)} {
-      puts "eco: round $best is kept"
+    set wns_loss [eco_wns_loss $best_figures $figures]
+    puts [format "eco: round %d gained %.1f ps of TNS, %d data and %d clock slew misses, lost %.1f ps of worst slack" \
+      $round $tns_gain $data_gain $clock_gain $wns_loss]
+    if {$tns_gain < 0 || $slew_gain < 0 || $wns_loss > $::eco_min_gain_ps ||
+        ($tns_gain < $::eco_min_gain_ps && $data_gain <= 0)} {
       break
     }
     set best $round
@@ -361,7 +380,9 @@ proc eco_routed_repair {} {
     set best_figures $figures
   }
 
+  puts "eco: round $best is kept"
   eco_table $rows $best $::build_dir/reports/eco_rounds.txt
+  file copy -force $::build_dir/reports/eco_slew_m$best.txt $::build_dir/reports/eco_slew.txt
   if {$best > 0} {
     file copy -force $::build_dir/reports/eco_violations_r$best.rpt \
       $::build_dir/reports/eco_violations.rpt
