@@ -4,47 +4,47 @@ Egret-RMAP is the SmartNIC's ATS reverse-lookup index. For every IOVA page that 
 
 ![Routed slice: eight 128x64 index and dependent-table macros in facing pairs, logic in the middle, the M6 band hatched](runs/rmap_slice_final.png)
 
-The design is **not signed off**. The latest clean build is release run T20 of commit `d69d9e7` (27 December 2026, 3 hours 38 minutes): `make signoff` in a clean clone of that commit, with no other commit in between, built both levels to GDS. The slice's recorded run gives **SIGNOFF PASS** (28 checks passed, lock among them). The top's recorded run gives **SIGNOFF OPEN**: 24 checks passed, and slack, clocks, electrical, ir and drc are open on their pending rows. Setup misses by 77.6 ps at SS (84 endpoints, most into the patch queues' output registers), and passes at TT. Hold passes at every corner. Clock slew is up to 80.8 ps at one clock pin at TT, and two owner command registers lie 3 ps outside the port-register skew window. 15 pins miss the data slew limit at SS, the worst at the inputs of three leaf buffers of the clock tree. The static drop at the bump sites is 1.57% on VDD against the top's 1.5%. The deck finds 494 markers of one M4 rule, all on the memories inside the slices, whose pins the top's drc does not draw. LVS, equivalence with the RTL and the other checks pass. Of the own checks, flat timing fails (skew across the hierarchy up to 103.0 ps against 55.5 ps, setup -80.7 ps at SS, hold -1.5 ps at FF), and the others pass. `make handoff` built the views of both levels from T20's final databases. Every miss is listed with its figure in `signoff/pending`. Release 1.0 (commit `7221dc2`, release run T19) is described below.
+The design is **not signed off**. The latest clean build is release run T21 of commit `f254dec` (27 and 28 December 2026, 3 hours 58 minutes): `make signoff` in a clean clone of that commit, with no other commit in between, built both levels to GDS. The slice's recorded run gives **SIGNOFF PASS** (28 checks passed, lock among them). The top's recorded run gives **SIGNOFF OPEN**: 24 checks passed, and slack, clocks, electrical, ir and drc are open on their pending rows. Setup misses by 26.3 ps at SS (15 endpoints, the worst into the owner command's flush register), and passes at TT and FF. Hold misses by 16.8 ps at FF (16 endpoints, scan inputs whose clock passes a repeater after a tree net's leg through u_slice3), and passes at SS and TT. Clock slew is 68.9 ps at one clock pin at TT, and two owner command registers lie up to 30 ps outside the port-register skew window. 7 pins miss the data slew limit at SS, three of them on the tree. The static drop at the bump sites is 1.57% on VDD against the top's 1.5%. The deck finds 494 markers of one M4 rule, all on the memories inside the slices, whose pins the top's drc does not draw. LVS, equivalence with the RTL and the other checks pass. Of the own checks, flat timing fails (skew across the hierarchy up to 122.0 ps against 55.5 ps, setup -51.5 ps at SS, hold -16.8 ps at FF), and the others pass. Every miss is listed with its figure in `signoff/pending`. Release 1.0 (commit `7221dc2`, release run T19) is described below.
 
-The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The one made since is the owner command intake of commits `c689f41` and `d69d9e7`: its input registers stand beside their readers, ready comes from registers alone, and its entry FIFO has five entries (run log, sections 2.18 and 2.19). Every implementation and sign-off figure below comes from release run T20 (commit `d69d9e7`, run log section 2.19) unless another run is named, and the bench figures from the RTL of commit `d69d9e7`. T20 reproduced the slice of runs S10 and T19 to the last digit. Commits after `d69d9e7` change records and documents, except the top's clock tree script of commit `c256d6b`, which now mends the builder's tree nets that cross a memory or reach more than 100 um, and moves late port registers up their tree (run log, section 2.20). That change has been judged on trials from T20's placement (X34 with its first version, X41 with `c256d6b`'s), not yet in a release run.
+The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The one made since is the owner command intake of commits `c689f41` and `d69d9e7`: its input registers stand beside their readers, ready comes from registers alone, and its entry FIFO has five entries (run log, sections 2.18 and 2.19). Every implementation and sign-off figure below comes from release run T21 (commit `f254dec`, run log section 2.22) unless another run is named, and the bench figures from the RTL of commit `d69d9e7`. T21 reproduced the slice of runs S10, T19 and T20 to the last digit, and the top of trial X41 (run log, section 2.20) through its repair round. Against T20, its top carries the tree net repair of commit `c256d6b` (leaf copies at memories, repeaters on far tree sinks, late port registers moved up their tree) and the round rule of `f254dec`, which weighs data and clock slew misses together. Commits after `f254dec` change records and documents, except commit `61ae993`, which makes the routed repair run two rounds and tightens its round rule after review M (review record, section 18). On trial X42r, a second round from the same database as T21's met hold at FF (+6.9 ps) and left one setup endpoint at -34.3 ps (run log, section 2.21). That change has not been through a release run.
 
-![Routed top of release run T20: the four slices in a 2 x 2 array, the request buffer on the west edge, the three patch queues in the east strip, and the top's logic in the strips and channels](runs/rmap_top_final.png)
+![Routed top of release run T21: the four slices in a 2 x 2 array, the request buffer on the west edge, the three patch queues in the east strip, and the top's logic in the strips and channels](runs/rmap_top_final.png)
 
 ## Targets and results
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
 | clk_core, slice | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, both modes, SS and FF | setup +2.4 ps, hold +4.2 ps (sign-off, extracted, 5% OCV) | slice sign-off, runs S10 and T19 |
-| clk_core, top | as above | setup -77.6 ps at SS, met at TT; hold +0.4 ps at FF, met at SS and TT (sign-off, extracted); flat across the hierarchy setup -80.7 ps at SS, hold -1.5 ps at FF, clock skew up to 103.0 ps | top sign-off and flat timing, run T20 |
+| clk_core, top | as above | setup -26.3 ps at SS, met at TT and FF; hold -16.8 ps at FF, met at SS and TT (sign-off, extracted); flat across the hierarchy setup -51.5 ps at SS, hold -16.8 ps at FF, clock skew up to 122.0 ps | top sign-off and flat timing, run T21 |
 | Lookup latency | at most 7 cycles | 7 | slice bench, all runs |
 | lookup_cycles | at most 1024 | 1024 | slice bench, workload |
 | insert_cycles | at most 1024 | 1020 | slice bench, workload |
 | walk_cycles | at most 256 | 256 | slice bench, workload |
 | invalidate_cycles | at most 272 | 266 | top bench, workload |
-| SLVT share | at most 32% at each level | slice 3.74% of 23,864 cells; top 2.72% of 40,050 cells; whole block 3.44% | make levels, run T20 |
+| SLVT share | at most 32% at each level | slice 3.74% of 23,864 cells; top 2.56% of 39,307 cells; whole block 3.39% | make levels, run T21 |
 | Slice outline | 1.5:1 at 54% starting utilisation | 130.84 x 87.21 um, 1.500:1, 54.6% | check_floorplan on the final slice |
 | Top outline | 2:1, channels at most 12 um | 401.22 x 200.61 um, 2.000:1, channels 11.81 um | check_floorplan |
-| Routing layers | slice M1 to M6 with a third of M6 free, top to M7 | slice routed on M1 to M6 with 0 router violations and the band free; top routed to M7 with 0 router violations, and the deck finds 494 markers of M4.W.3 on the slices' memories | check_floorplan and sign-off, run T20 |
+| Routing layers | slice M1 to M6 with a third of M6 free, top to M7 | slice routed on M1 to M6 with 0 router violations and the band free; top routed to M7 with 0 router violations, and the deck finds 494 markers of M4.W.3 on the slices' memories | check_floorplan and sign-off, run T21 |
 | Slice size | about 24,000 placed instances | 19,405 after placement, 23,864 with the clock tree and hold buffers | run S10 |
-| Top size | about 16,000 own instances estimated, about 32,000 planned from the first synthesis | 32,599 after placement, 40,050 routed and repaired | run T20 |
-| Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | slice 0.456% on VDD, 0.385% on VSS; top fed at its bump sites 1.57% on VDD, VSS under 1.5%; 2.03% on VDD together | sign-off, run T20 |
-| Withdrawn shape | no 256x64 anywhere | none in any netlist, database, GDS or view of either level, or in the kit copy | check_withdrawn and make handoff, run T20 |
-| Scan | every chain shifts | slice: 8 chains of 539 and 540 flops; top: 9 chains, 8 of them through the four slices, all flushed on the final netlists | make scan-flush, run T20 |
-| Control outputs after reset | never unknown | none unknown on RTL and final netlists of both levels | make xcheck, run T20 |
+| Top size | about 16,000 own instances estimated, about 32,000 planned from the first synthesis | 32,599 after placement, 39,307 routed and repaired | runs T20 and T21 |
+| Static IR drop | at most 2% a rail (0.5% slice, 1.5% top) | slice 0.456% on VDD, 0.385% on VSS; top fed at its bump sites 1.57% on VDD, VSS under 1.5%; 2.03% on VDD together | sign-off, run T21 |
+| Withdrawn shape | no 256x64 anywhere | none in any netlist, database, GDS or view of either level, or in the kit copy | check_withdrawn, run T21, and make handoff, run T20 |
+| Scan | every chain shifts | slice: 8 chains of 539 and 540 flops; top: 9 chains, 8 of them through the four slices, all flushed on the final netlists | make scan-flush, run T21 |
+| Control outputs after reset | never unknown | none unknown on RTL and final netlists of both levels | make xcheck, run T21 |
 
-The memories' power figures are estimates, 1.5 mW for each fakeram7_128x64, 4 mW for the fakeram7_64x256 and 3 mW for each fakeram_256x128, and their timing views are typical only. The static drop, the power (113.88 mW for the whole block in T20) and the timing of the paths into and out of the memories rest on them, so those figures are estimates too.
+The memories' power figures are estimates, 1.5 mW for each fakeram7_128x64, 4 mW for the fakeram7_64x256 and 3 mW for each fakeram_256x128, and their timing views are typical only. The static drop, the power (113.92 mW for the whole block in T21) and the timing of the paths into and out of the memories rest on them, so those figures are estimates too.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10, of the top floorplan change as R1 to R11, of the register port's pin change as P1 to P7, of a patch queue arrangement that was withdrawn as Q1 to Q8, of the top supply grid as G1 to G6, the findings from reading run T14 as C1 to C9, the review of the clock distribution change as Z1 to Z11, of the memory split and routed repair as B1 to B12, of a placement change that was not taken as K1 to K11, of a proposed owner command stage as O1 to O8, of the owner command registers beside their readers as D1 to D5, of the withdrawn free-register taps as J1 to J9, and of the tree net repair as L1 to L8), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command in its recorded and its release run, and passing the own checks that judge a single level. `make signoff` ran in a clean clone of one commit twice (T19 for release 1.0, finding C8, and T20) and reached a verdict at both levels. On T20's final top the scan flush through all nine chains, the four-state runs, the level figures, the floorplan check, the bump feed points, the withdrawn-shape check and the nested-memory DRC check pass. `make handoff` built the hand-off views of both levels from T20's final databases with their manifest, and its latency, port and withdrawn-shape checks pass. The integration notes (`doc/integration.rst`) cover placement, pins, power, clocks, resets, owners, test, the views and every open row; their figures are T19's except where T20 is named.
+Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10, of the top floorplan change as R1 to R11, of the register port's pin change as P1 to P7, of a patch queue arrangement that was withdrawn as Q1 to Q8, of the top supply grid as G1 to G6, the findings from reading run T14 as C1 to C9, the review of the clock distribution change as Z1 to Z11, of the memory split and routed repair as B1 to B12, of a placement change that was not taken as K1 to K11, of a proposed owner command stage as O1 to O8, of the owner command registers beside their readers as D1 to D5, of the withdrawn free-register taps as J1 to J9, of the tree net repair as L1 to L8, and of the routed repair's round rule as M1 to M7), the two Murphi models, the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command in its recorded and its release run, and passing the own checks that judge a single level. `make signoff` ran in a clean clone of one commit three times (T19 for release 1.0, finding C8, T20 and T21) and reached a verdict at both levels. On T21's final top the scan flush through all nine chains, the four-state runs, the level figures, the floorplan check, the bump feed points, the withdrawn-shape check and the nested-memory DRC check pass. `make handoff` built the hand-off views of both levels from T20's final databases with their manifest, and its latency, port and withdrawn-shape checks pass. The integration notes (`doc/integration.rst`) cover placement, pins, power, clocks, resets, owners, test, the views and every open row; their figures are T19's except where T20 is named.
 
-Open, each listed with its reason and figure in `signoff/pending` (figures of T20): the top's setup at SS (-77.6 ps, 84 endpoints, the worst from own1_rec_ready into patch queue 1's output register through three hold buffers of the routed repair); clock slew up to 80.8 ps at one clock pin at TT, and two owner command registers 58.6 ps from the port registers' mean arrival against 55.55 ps; data slew at 15 pins at SS, the worst at the inputs of three leaf buffers of the clock tree (0.38 ns) and the others on data nets into u_gather's record FIFO of slice 0; the top's static drop at the bump sites (1.57% on VDD against 1.5%, 2.03% with the slice's), whose worst point lies where sign-off draws each slice's current at the middle of its M6 supply pins, after three attempts; and flat timing across the hierarchy, which fails on skew (the top's registers arrive from 483.3 to 617.4 ps at SS and the slices' from 492.2 to 548.3 ps), on setup at SS and on hold at FF. The worst data slew pins, the top's latest registers behind that skew, and the clock pin over 60 ps come from tree nets above the gate copies and free-register leaves that cross u_slice2 or patch queue 2's memory (run log, section 2.19). The clock tree script now copies a tree net's driver for each side of a memory and feeds a net's far sinks through a repeater. On trials from T20's placement this took global routing from -40.4 to -33.4 ps of setup and from -107.5 to -47.8 ps of hold (X41), and sign-off's slack, clocks and electrical checks on a routed trial of its first version read -26.5 ps of setup at SS (37 endpoints) and -6.3 ps of hold at FF, against T20's -77.6 ps (84) and +0.4 ps, with clock slews of 246.9 ps at ten owner command registers that its port pull had moved onto a repeater's net (X34, run log section 2.20, `runs/rmap_top_x34_signoff.txt`). The landed version refuses such moves. Routed and repaired from T20's placement (X41), its repair round read -26.3 ps of setup and -16.8 ps of hold at sign-off (15 and 16 endpoints), one clock pin at 68.9 ps, two port registers up to 85.8 ps from their mean and 7 data slew pins, but the flow kept the unrepaired round 0, because the round added two clock slew misses (finding B7's rule), and the figures come from a database built from round 1 outside the flow (`runs/rmap_top_x41_signoff.txt`). The builder's tree itself still spans the slices, and one repeater still sits at the end of a leg through u_slice3 (review findings L1, L3 and L5). Taps for the free registers and repeater chains along the channels were tried and not taken. The slices' internal paths read in flat timing as in the slice's own sign-off (+4.5 ps setup, +4.2 ps hold in run T17), so the slice keeps its margins (finding C9). The top's drc row is a tool item: its 494 M4.W.3 markers all lie on the slices' memories, whose LEF pins the top's drc does not draw inside the slice's GDS, while the slice's own run on the same GDS passes; `scripts/check_nested_drc.py` stands in and passes. The row was tried again on T19's GDS with the same 526 markers.
+Open, each listed with its reason and figure in `signoff/pending` (figures of T21): the top's setup at SS (-26.3 ps, 15 endpoints, the worst from u_gather's record FIFO into the owner command's flush register) and hold at FF (-16.8 ps, 16 endpoints, scan inputs whose clock passes clock_repeater8 or clock_repeater9 after clknet_4_8_0's leg through u_slice3); clock slew of 68.9 ps at one clock pin at TT, and two owner command registers on clock_repeater9's net up to 85.8 ps from the port registers' mean arrival against 55.55 ps; data slew at 7 pins at SS, three of them at the inputs of clock_balance_delay102 (on the builder's delaynet_61) and of the two repeaters; the top's static drop at the bump sites (1.57% on VDD against 1.5%, 2.03% with the slice's), whose worst point lies where sign-off draws each slice's current at the middle of its M6 supply pins, after three attempts; and flat timing across the hierarchy, which fails in all six sessions on skew (the top's registers arrive from 480.0 to 640.2 ps at SS and the slices' from 497.0 to 551.2 ps, the worst from g_slice[3].u_lane.out_field[4]_reg into u_slice3's skid register, -122.0 ps against 55.5 ps), on setup at SS (-51.5 ps, 400 endpoints) and on hold at FF (-16.8 ps, 40 endpoints). The tree net repair (commit `c256d6b`) took the top from T20's -77.6 ps of setup (84 endpoints) and 15 data slew pins to these figures, but its one repeater a net still leaves clknet_4_8_0 running 131 um over u_slice3, and the builder's delaynet nets are not mended (review findings L1, L3 and L5); those give the hold misses, the port registers outside their window and three of the slew pins. Two trials after T21's figures went at them (run log, section 2.21): hanging such groups on earlier tree nets with clear paths made the moved leaves early at FF (X43), and repeaters on the delaynet nets (X44) met the clock slew and took hold at FF to -8.1 ps at one endpoint and the data slew pins to 5, but setup to -49.6 ps. A trunk through the channels with twelve taps (X45, finding C1) built its trees with the registers within 49 ps of each other, but the tree stage's setup repair did not finish its first pass, and it was stopped. None of the three is landed. The slices' internal paths read in flat timing as in the slice's own sign-off (+4.5 ps setup, +4.2 ps hold in run T17), so the slice keeps its margins (finding C9). The top's drc row is a tool item: its 494 M4.W.3 markers all lie on the slices' memories, whose LEF pins the top's drc does not draw inside the slice's GDS, while the slice's own run on the same GDS passes; `scripts/check_nested_drc.py` stands in and passes. The row was tried again on T21's GDS with sign-off 1.6d, with the same 494 markers as T20.
 
-The worst setup paths of T19 ran from the owner command pins on the east edge into logic 250 to 350 um west of them, and nine placements (X16 to X24) did not remove them. Commits `c689f41` and `d69d9e7` removed them without changing any cycle of the insert check: the owner command's input registers stand beside their readers and the input budget carries the wire, ready is computed from registers alone, and the entry FIFO has a fifth entry so that ready is high wherever it was before (review findings D1 to D5). Setup after global routing went from -204.4 to -40.4 ps, hold passes at sign-off, and the owner command paths are gone from the misses (run log, sections 2.18 and 2.19). Three further placements (X28 to X30) showed figures moving by up to 280 ps between netlists and placements that differ little. T20's routed repair ran one round, because each round routes the whole top again (44 minutes in T20), and a last repair that kept the other wires stopped in detailed routing on pins that it had not touched (experiment F1). A grid with M7 every 2.7 um over the slices reached 1.22% on VDD on T14's routed top but was not taken, because almost all of its gain lies in the way sign-off draws each slice's current at one point (finding G2). The weaknesses found by the reviews (W4, W5, W7, R1 to R11, P1, P2, P5 to P7, G2, G4 to G6, Z6, B4, B9, B11, B12, K4, K9, O8, D5, J5, L1, L3 to L8 in `doc/design_review.rst`) stand where they are marked as not changed.
+The worst setup paths of T19 ran from the owner command pins on the east edge into logic 250 to 350 um west of them, and nine placements (X16 to X24) did not remove them. Commits `c689f41` and `d69d9e7` removed them without changing any cycle of the insert check: the owner command's input registers stand beside their readers and the input budget carries the wire, ready is computed from registers alone, and the entry FIFO has a fifth entry so that ready is high wherever it was before (review findings D1 to D5). Setup after global routing went from -204.4 to -40.4 ps, hold passes at sign-off, and the owner command paths are gone from the misses (run log, sections 2.18 and 2.19). Three further placements (X28 to X30) showed figures moving by up to 280 ps between netlists and placements that differ little. The routed repair of T20 and T21 ran one round, because each round routes the whole top again (44 and 46 minutes), and from commit `61ae993` it runs two. A last repair that kept the other wires stopped in detailed routing on pins that it had not touched (experiment F1). A grid with M7 every 2.7 um over the slices reached 1.22% on VDD on T14's routed top but was not taken, because almost all of its gain lies in the way sign-off draws each slice's current at one point (finding G2). The weaknesses found by the reviews (W4, W5, W7, R1 to R11, P1, P2, P5 to P7, G2, G4 to G6, Z6, B4, B9, B11, B12, K4, K9, O8, D5, J5, L1, L3 to L8, M1, M2 in `doc/design_review.rst`) stand where they are marked as not changed.
 
 ## Release 1.0
 
-Release 1.0 is commit `7221dc2`. It is **not signed off**: in its release run T19 the top missed setup (-113.8 ps at SS), hold (-2.9 ps at FF), clock slew (61.5 ps at 8 pins), data slew (12 pins) and static drop (1.57%), flat timing failed, and the top's drc row is a tool row. T20, of commit `d69d9e7`, supersedes these figures (see the table at the end of this section). Setup and the static drop have each been missed by three or more different attempts (run log, sections 2.13 to 2.17). Hold, clock slew and data slew came down from T14's -121.7 ps, 361.8 ps and 1.62 ns to the figures above over runs T16 to T18, and were not attempted again after T18's repair round. The release went on from the best routed databases, those of run T19.
+Release 1.0 is commit `7221dc2`. It is **not signed off**: in its release run T19 the top missed setup (-113.8 ps at SS), hold (-2.9 ps at FF), clock slew (61.5 ps at 8 pins), data slew (12 pins) and static drop (1.57%), flat timing failed, and the top's drc row is a tool row. T20, of commit `d69d9e7`, and T21, of commit `f254dec`, supersede these figures (see the tables at the end of this section). Setup and the static drop have each been missed by three or more different attempts (run log, sections 2.13 to 2.17). Hold, clock slew and data slew came down from T14's -121.7 ps, 361.8 ps and 1.62 ns to the figures above over runs T16 to T18, and were not attempted again after T18's repair round. The release went on from the best routed databases, those of run T19.
 
 | Step in the clean clone of `7221dc2` | Verdict |
 |---|---|
@@ -66,7 +66,17 @@ Release run T20 is `make signoff` in a clean clone of `d69d9e7`, after the owner
 | `make signoff`, own checks | flat timing fails; withdrawn shape, floorplans, bump feed points, nested-memory DRC, scan flush, four-state runs and level figures pass |
 | `make handoff` | passes, in 513 s |
 
-Its verdict lines are in `runs/rmap_top_t20_signoff.txt`, and the recorded figures of T20 in `runs/signoff.csv`.
+Its verdict lines are in `runs/rmap_top_t20_signoff.txt`.
+
+Release run T21 is `make signoff` in a clean clone of `f254dec`, after the tree net repair and the first round rule change. No `--release` run and no `make handoff` were made for it.
+
+| Step in the clean clone of `f254dec` | Verdict |
+|---|---|
+| `make signoff`, slice: `signoff run signoff/rmap_slice.toml --record` | SIGNOFF PASS, 28 checks passed |
+| `make signoff`, top: `signoff run signoff/rmap_top.toml --record` | SIGNOFF OPEN, 24 checks passed, 5 open (slack, clocks, electrical, ir, drc) |
+| `make signoff`, own checks | flat timing fails; withdrawn shape, floorplans, bump feed points, nested-memory DRC, scan flush, four-state runs and level figures pass |
+
+Its verdict lines are in `runs/rmap_top_t21_signoff.txt`, and the recorded figures of T21 in `runs/signoff.csv`.
 
 ## Tools
 
@@ -77,7 +87,7 @@ The project needs the machine's `signoff` command (the project's sign-off; confi
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design files, testbenches, mutants and coverage of both levels, the four-state run on RTL, the slice through placement, early constraint checks of both levels, and the floorplan, withdrawn-shape and bad-input checks (also run by `.ci/run`) |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each level with `--record` (the slice's beside the top's build), then the own checks below; about four hours, the slice at 8 threads and the top at 12 (`TOP_THREADS`) |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` of each level with `--record` (the slice's beside the top's build), then the own checks below; about four hours and three quarters with the top's two repair rounds (T21 took 3 hours 58 minutes with one), the slice at 8 threads and the top at 12 (`TOP_THREADS`) |
 | `make place-rmap_slice`, `make place-rmap_top` | the flow through placement; other stages are `synth`, `floorplan`, `cts`, `grt`, `drt`, `eco` and `finish` |
 | `make views-rmap_slice SLICE_VIEW_STAGE=final` | the routed slice's LEF abstract and one Liberty view a corner for the top |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, netlists, SPEF and Liberty a corner, SDC a mode) with a checksum manifest, each file checked for the withdrawn shape; see section 8 of the integration notes |
@@ -87,7 +97,7 @@ The project needs the machine's `signoff` command (the project's sign-off; confi
 | `make model` | the two Murphi models, outside CI |
 | `make bench-depth` | the slice's hit-heavy run at HAZARD_DEPTH 4, 8 and 16 |
 
-`build/` holds every build product and is not tracked. Every stage is redone only when the content of its inputs or its command line changes, so a stage built with another thread count is built again. The slice is built at `NUM_THREADS` (default 8) and the top at `THREADS_rmap_top` (default 12), the counts of T19 and T20, and `make handoff` with the defaults finds `make signoff`'s products current.
+`build/` holds every build product and is not tracked. Every stage is redone only when the content of its inputs or its command line changes, so a stage built with another thread count is built again. The slice is built at `NUM_THREADS` (default 8) and the top at `THREADS_rmap_top` (default 12), the counts of T19 to T21, and `make handoff` with the defaults finds `make signoff`'s products current.
 
 ## Layout of the repository
 
