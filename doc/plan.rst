@@ -176,16 +176,25 @@ group. The builder's own clusters and nets ignore the slices and memories,
 so once the tree is built every tree net with sinks on both sides of a
 memory gets a copy of its driver for each side, and the sinks of a tree net
 that lie more than 100 um from its driver are fed through a repeater at a
-corner of their path that lies outside the slices and memories. The clock
-wires are estimated on M5, in the middle of the M4 to M7 that clock routing
-may use.
+corner of their path that lies outside the slices and memories. The
+builder's delay nets get the same repeaters but no copies. A buffer of the
+tree whose path along the tree from the port is more than 300 um longer
+than its distance from the port, such as a leaf beside the port on a net
+that comes back from east of u_slice3, is taken off its tree net with the
+buffers below it and hung on a branch from the port. Leaves ahead of gates
+and leaves of registers get branches of their own, and leaves chained at
+100 um share one. The branches run up the vertical channel from one head
+buffer at the port and end at their leaves' mean height, and buffers left
+with only the builder's dummy loads are removed. The clock wires are
+estimated on M5, in the middle of the M4 to M7 that clock routing may use.
 
 The builder balances the tree below each gate on its own, so the top
 balances the whole in two steps at SS. Every gate whose registers or memory
 arrive early gets delay buffers ahead of its clock pin, which keeps the time
 of its enable path equal to that of its registers. Every leaf that is still
-early then gets its own. Both steps aim at the arrival that 90% of the top's
-registers reach, which is the insertion target of the top (about 485 ps at
+early then gets its own. Each branch of leaves is fitted first, so that
+the latest gate or leaf net behind it meets the target. The steps aim at the
+arrival that 90% of the top's registers reach, which is the insertion target of the top (about 485 ps at
 SS, from a tree of about 430 to 460 ps before balancing). A slice's
 registers lie between the min_clock_tree_path and the max_clock_tree_path of
 its view after its pin (224 to 281 ps at SS), so each slice pin is due at

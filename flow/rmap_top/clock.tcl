@@ -378,6 +378,348 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Branches from the port
+# ------------------------------------------------------------------------------
+
+# A branch is a head buffer at the clock port and a chain of buffers up the
+# vertical channel and, for a slice pin, along the strip or channel below the
+# pin. It ends at the input pins of its loads, a slice pin's driver or the
+# leaves of the builder's tree that it takes over.
+set db [ord::get_db]
+set root_net [[$block findBTerm clk_core] getNet]
+set buffer_master [$db findMaster $clock_root_buffer]
+set branch_master [$db findMaster [lindex $clock_buffers 1]]
+set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[[$block getCoreArea] yMin] + round(1.0 * $dbu)}]
+set branch_delays [dict create]
+set branch_nets [dict create]
+
+# Point at a fraction of the way from the port up the vertical channel and
+# along the strip or channel below the end
+proc branch_point {route fraction} {
+  lassign $route x0 y0 x1 y1 x2 y2
+  set first [expr {abs($y1 - $y0)}]
+  set length [expr {$first + abs($x2 - $x1)}]
+  set distance [expr {$fraction * $length}]
+  if {$distance <= $first} {
+    return [list $x0 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $distance)}]]
+  }
+  set distance [expr {$distance - $first}]
+  return [list [expr {round($x1 + ($x2 > $x1 ? 1 : -1) * $distance)}] $y1]
+}
+
+# branch: name, input pins of the loads, head buffer, route
+proc branch_build {branch count} {
+  lassign $branch name loads head route
+  set block [ord::get_db_block]
+  set input [[$head findITerm Y] getNet]
+
+  # Cells hung on the branch's end since it was built move with its loads.
+  set old_nets [dict get $::branch_nets $name]
+  if {[llength $old_nets] > 0} {
+    set loads {}
+    foreach iterm [[lindex $old_nets end] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  foreach old [dict get $::branch_delays $name] {
+    odb::dbInst_destroy $old
+  }
+  foreach net [dict get $::branch_nets $name] {
+    odb::dbNet_destroy $net
+  }
+  foreach load $loads {
+    $load disconnect
+  }
+  set delays {}
+  set nets {}
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [odb::dbInst_create $block $::branch_master ${name}_clock_delay$index]
+    set next [odb::dbNet_create $block ${name}_clock_delay${index}_out]
+    $next setSigType CLOCK
+    [$delay findITerm A] connect $input
+    [$delay findITerm Y] connect $next
+    lassign [branch_point $route [expr {($index + 1.0) / ($count + 1.0)}]] x y
+    if {[point_blocked $x $y]} {
+      error "clock: buffer $index of branch $name would stand on a slice or memory at [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]"
+    }
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend delays $delay
+    lappend nets $next
+    set input $next
+  }
+  foreach load $loads {
+    $load connect $input
+  }
+  dict set ::branch_delays $name $delays
+  dict set ::branch_nets $name $nets
+}
+
+proc branch_shortest {branch} {
+  lassign [lindex $branch 3] x0 y0 x1 y1 x2 y2
+  set length [expr {(abs($y1 - $y0) + abs($x2 - $x1)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [expr {max(0, int(ceil($length / $::clock_branch_span)) - 1)}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc point_blocked {x y} {
+  foreach box [concat $::slice_boxes $::memory_boxes] {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ------------------------------------------------------------------------------
+# Leaves beside the port
+# ------------------------------------------------------------------------------
+
+# A leaf beside the port can hang on a tree net that comes back from far
+# away (nine register leaves on clknet_4_8_0's leg through u_slice3 in run
+# T21, up to 640 ps at SS). A buffer whose path along the tree is longer than
+# its distance from the port by more than clock_detour moves, with the
+# buffers below it, to a branch from the port that ends in the vertical
+# channel. Leaves ahead of gates and leaves of registers get branches of
+# their own, chained at clock_net_reach, behind one shared head, and each
+# branch is fitted in the balance on the latest unit behind it.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Length of the tree path from the clock port to a buffer less the buffer's
+# distance from the port, in um; -1 behind a clock gate or on another clock,
+# -2 where the path cannot be traced
+proc tree_detour {inst} {
+  lassign [inst_centre $inst] x y
+  set length 0
+  set current $inst
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$current findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return -2
+    }
+    set net [$input getNet]
+    lassign [inst_centre $current] current_x current_y
+    if {[llength [$net getBTerms]] > 0} {
+      if {[[lindex [$net getBTerms] 0] getName] ne "clk_core"} {
+        return -1
+      }
+      incr length [expr {abs($current_x - $::port_x) + abs($current_y - $::port_y)}]
+      set distance [expr {abs($x - $::port_x) + abs($y - $::port_y)}]
+      return [expr {($length - $distance) / double($::dbu)}]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return -2
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return -1
+    }
+    lassign [inst_centre $driver] driver_x driver_y
+    incr length [expr {abs($current_x - $driver_x) + abs($current_y - $driver_y)}]
+    set current $driver
+  }
+  return -2
+}
+
+# Driver of a buffer's input net, NULL at the port
+proc tree_parent {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    return NULL
+  }
+  return [net_driver $net]
+}
+
+# Clock gates and leaf nets below a buffer of the tree
+proc tree_units {inst} {
+  set gates {}
+  set nets {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  for {set depth 0} {$depth < 64 && [llength $queue] > 0} {incr depth} {
+    set next {}
+    foreach net $queue {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend gates $load
+        } elseif {[regexp {^(SDFH|fakeram)} $master]} {
+          if {$net ni $nets} {
+            lappend nets $net
+          }
+        } elseif {![string match clkload* [$load getName]] && [$load findITerm Y] ne "NULL" \
+                  && [[$load findITerm Y] getNet] ne "NULL"} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set queue $next
+  }
+  return [list $gates $nets]
+}
+
+# Buffers left with no loads but the builder's dummy loads are removed with
+# those loads, walking up from the nets that the moved leaves left.
+proc tree_prune {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names] > 0} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver NULL
+    set dummies {}
+    set live 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } else {
+        set live 1
+      }
+    }
+    if {$live || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+      incr removed
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upper ne "NULL"} {
+      lappend names [$upper getName]
+    }
+  }
+  return $removed
+}
+
+set candidates [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkload* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" \
+      || ![regexp {^(clknet|delaynet)_} [[$input getNet] getName]]} {
+    continue
+  }
+  set detour [tree_detour $inst]
+  if {$detour == -2} {
+    puts "clock: [$inst getName] cannot be traced to the clock port"
+  } elseif {$detour > $clock_detour} {
+    dict set candidates $inst $detour
+  }
+}
+
+# A candidate below another moves with it.
+set centre_reach [expr {round($clock_net_reach * $dbu)}]
+set centre_groups {}
+foreach inst [dict keys $candidates] {
+  set parent [tree_parent $inst]
+  set nested 0
+  while {$parent ne "NULL" && [$parent findITerm A] ne "NULL"} {
+    if {[dict exists $candidates $parent]} {
+      set nested 1
+      break
+    }
+    set parent [tree_parent $parent]
+  }
+  if {$nested} {
+    continue
+  }
+  puts [format "clock: %s is %.1f um round the tree" [$inst getName] [dict get $candidates $inst]]
+  set kind [expr {[llength [lindex [tree_units $inst] 0]] > 0 ? "gate" : "register"}]
+  lassign [inst_centre $inst] x y
+  set joined [list $inst]
+  set rest {}
+  foreach group $centre_groups {
+    lassign $group group_kind members
+    set near 0
+    if {$group_kind eq $kind} {
+      foreach member $members {
+        lassign [inst_centre $member] member_x member_y
+        if {abs($member_x - $x) + abs($member_y - $y) <= $centre_reach} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      set joined [concat $members $joined]
+    } else {
+      lappend rest $group
+    }
+  }
+  set centre_groups [concat $rest [list [list $kind $joined]]]
+}
+
+# A branch of leaves keeps one buffer at least, so that its end net is its own.
+proc centre_shortest {branch} {
+  return [expr {max(1, [branch_shortest $branch])}]
+}
+
+set centre_branches {}
+if {[llength $centre_groups] == 0} {
+  puts "clock: no leaf beside the port is more than $clock_detour um round the tree"
+} else {
+  set centre_in [odb::dbNet_create $block clock_centre_in]
+  $centre_in setSigType CLOCK
+  set centre_head [odb::dbInst_create $block $buffer_master clock_centre_head]
+  [$centre_head findITerm Y] connect $centre_in
+  [$centre_head findITerm A] connect $root_net
+  $centre_head setLocation $port_x $port_y
+  $centre_head setPlacementStatus PLACED
+}
+set centre_removed 0
+foreach group $centre_groups {
+  lassign $group kind members
+  set name centre[llength $centre_branches]
+  set old_nets [lsort -unique [lmap inst $members {[[$inst findITerm A] getNet] getName}]]
+  set x 0
+  set y 0
+  foreach inst $members {
+    lassign [inst_centre $inst] member_x member_y
+    incr x $member_x
+    incr y $member_y
+  }
+  set x [expr {$x / [llength $members]}]
+  set y [expr {$y / [llength $members]}]
+  set branch [list $name [lmap inst $members {$inst findITerm A}] $centre_head \
+    [list $port_x $port_y $port_x $y $port_x $y]]
+  dict set branch_delays $name {}
+  dict set branch_nets $name {}
+  branch_build $branch [centre_shortest $branch]
+  lappend centre_branches $branch
+  incr centre_removed [tree_prune $old_nets]
+  puts "clock: branch $name for [llength $members] $kind leaves: [lsort [lmap inst $members {$inst getName}]]"
+}
+puts "clock: [llength $centre_branches] branches for leaves beside the port, $centre_removed buffers and dummy loads removed"
+
+# ------------------------------------------------------------------------------
 # Leaves across memories and long tree nets
 # ------------------------------------------------------------------------------
 
@@ -388,7 +730,10 @@ set_propagated_clock [all_clocks]
 # slew at SS (run T20). A leaf with sinks on both sides of a memory gets a
 # copy of its buffer for each side, and the sinks of a tree net farther than
 # clock_net_reach from its driver are fed through a repeater at the corner
-# of their path that lies outside the slices and memories.
+# of their path that lies outside the slices and memories. The builder's
+# delay nets get repeaters too, since delaynet_61 ran from the horizontal
+# channel to a gate's delay buffer in the south strip with 0.365 ns of slew
+# at SS (run T21), but no copies, which would lengthen the net above them.
 proc tree_net_sinks {net} {
   set driver NULL
   set sinks {}
@@ -429,19 +774,13 @@ proc group_centre {group} {
   return [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
 }
 
-proc point_blocked {x y} {
-  foreach box [concat $::slice_boxes $::memory_boxes] {
-    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 set tree_nets {}
+set delay_nets {}
 foreach net [$block getNets] {
   if {[string match clknet_* [$net getName]]} {
     lappend tree_nets $net
+  } elseif {[string match delaynet_* [$net getName]]} {
+    lappend delay_nets $net
   }
 }
 set copy_nets {}
@@ -461,7 +800,7 @@ foreach net $tree_nets {
 set reach [expr {round($clock_net_reach * $dbu)}]
 set repeater_master [[ord::get_db] findMaster $clock_root_buffer]
 set repeaters 0
-foreach net [concat $tree_nets $copy_nets] {
+foreach net [concat $tree_nets $delay_nets $copy_nets] {
   lassign [tree_net_sinks $net] driver sinks
   if {$driver eq "NULL"} {
     continue
@@ -600,64 +939,9 @@ foreach bound {min max} {
 }
 set slice_latency [expr {($slice_min + $slice_max) / 2.0}]
 
-set root_net [[$block findBTerm clk_core] getNet]
-set buffer_master [$db findMaster $clock_root_buffer]
-set dbu [$block getDbUnitsPerMicron]
-set port_box [lindex [[lindex [[$block findBTerm clk_core] getBPins] 0] getBoxes] 0]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[[$block getCoreArea] yMin] + round(1.0 * $dbu)}]
-
-# Point at a fraction of the way from the port up the vertical channel and
-# along the strip or channel below the pin
-proc branch_point {route fraction} {
-  lassign $route x0 y0 x1 y1 x2 y2
-  set first [expr {abs($y1 - $y0)}]
-  set length [expr {$first + abs($x2 - $x1)}]
-  set distance [expr {$fraction * $length}]
-  if {$distance <= $first} {
-    return [list $x0 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $distance)}]]
-  }
-  set distance [expr {$distance - $first}]
-  return [list [expr {round($x1 + ($x2 > $x1 ? 1 : -1) * $distance)}] $y1]
-}
-
-proc branch_build {branch count} {
-  lassign $branch name driver head route
-  set block [ord::get_db_block]
-  set input [[$head findITerm Y] getNet]
-  foreach old [dict get $::branch_delays $name] {
-    odb::dbInst_destroy $old
-  }
-  foreach net [dict get $::branch_nets $name] {
-    odb::dbNet_destroy $net
-  }
-  [$driver findITerm A] disconnect
-  set delays {}
-  set nets {}
-  for {set index 0} {$index < $count} {incr index} {
-    set delay [odb::dbInst_create $block $::branch_master ${name}_clock_delay$index]
-    set next [odb::dbNet_create $block ${name}_clock_delay${index}_out]
-    $next setSigType CLOCK
-    [$delay findITerm A] connect $input
-    [$delay findITerm Y] connect $next
-    lassign [branch_point $route [expr {($index + 1.0) / ($count + 1.0)}]] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    lappend delays $delay
-    lappend nets $next
-    set input $next
-  }
-  [$driver findITerm A] connect $input
-  dict set ::branch_delays $name $delays
-  dict set ::branch_nets $name $nets
-}
-
 # The branch buffers stand at most clock_branch_span apart, so that a long
 # branch keeps the clock's edges sharp.
-set branch_master [$db findMaster [lindex $clock_buffers 1]]
 set branches {}
-set branch_delays [dict create]
-set branch_nets [dict create]
 foreach iterm $slice_pins {
   set slice [$iterm getInst]
   set name [$slice getName]
@@ -680,13 +964,7 @@ foreach iterm $slice_pins {
   $head setPlacementStatus PLACED
   dict set branch_delays $name {}
   dict set branch_nets $name {}
-  lappend branches [list $name $driver $head [list $port_x $port_y $port_x $y $x $y]]
-}
-
-proc branch_shortest {branch} {
-  lassign [lindex $branch 3] x0 y0 x1 y1 x2 y2
-  set length [expr {(abs($y1 - $y0) + abs($x2 - $x1)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  return [expr {max(0, int(ceil($length / $::clock_branch_span)) - 1)}]
+  lappend branches [list $name [list [$driver findITerm A]] $head [list $port_x $port_y $port_x $y $x $y]]
 }
 
 set counts [dict create]
@@ -738,15 +1016,6 @@ proc clock_sinks {} {
 proc sink_iterm {pin} {
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   return [$inst findITerm [get_property $pin lib_pin_name]]
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
 }
 
 # Clock gate behind a clk_core sink, the port for a free one, empty off clk_core
@@ -924,6 +1193,71 @@ set balance_target [lindex $registers [expr {int([llength $registers] * $clock_b
 set balance_target [expr {max($balance_target, $slice_floor + $slice_latency)}]
 puts [format "clock: %d gates, %d leaf nets, registers from %.1f to %.1f ps, target %.1f ps" \
   [dict size $gates] [dict size $leaves] [lindex $registers 0] [lindex $registers end] $balance_target]
+# Each branch of the leaves beside the port is fitted on the latest gate or
+# leaf net behind it, since the balance only adds delay.
+proc centre_latest {branch gates leaves} {
+  set latest 0.0
+  foreach load [lindex $branch 1] {
+    lassign [tree_units [$load getInst]] unit_gates unit_nets
+    foreach gate $unit_gates {
+      if {[dict exists $gates $gate]} {
+        set latest [expr {max($latest, [mean [dict get $gates $gate]])}]
+      }
+    }
+    foreach net $unit_nets {
+      if {[dict exists $leaves $net]} {
+        set latest [expr {max($latest, [mean [dict get $leaves $net]])}]
+      }
+    }
+  }
+  return $latest
+}
+
+set centre_counts [dict create]
+set centre_arrivals [dict create]
+set centre_steps [dict create]
+foreach branch $centre_branches {
+  dict set centre_counts [lindex $branch 0] [centre_shortest $branch]
+  dict set centre_arrivals [lindex $branch 0] [centre_latest $branch $gates $leaves]
+}
+for {set pass 0} {$pass < 3 && [llength $centre_branches] > 0} {incr pass} {
+  set last_counts $centre_counts
+  foreach branch $centre_branches {
+    set name [lindex $branch 0]
+    set step [expr {[dict exists $centre_steps $name] ? [dict get $centre_steps $name] : $clock_balance_step_ps}]
+    set centre_count [expr {max([centre_shortest $branch], [dict get $centre_counts $name] \
+      + int(floor(($balance_target - [dict get $centre_arrivals $name]) / $step + 0.5)))}]
+    if {$centre_count != [dict get $centre_counts $name]} {
+      dict set centre_counts $name $centre_count
+      branch_build $branch $centre_count
+    }
+  }
+  estimate_parasitics -placement
+  lassign [sink_arrivals] gates leaves registers
+  foreach branch $centre_branches {
+    set name [lindex $branch 0]
+    set latest [centre_latest $branch $gates $leaves]
+    set change [expr {[dict get $centre_counts $name] - [dict get $last_counts $name]}]
+    if {$change != 0} {
+      set gain [expr {($latest - [dict get $centre_arrivals $name]) / $change}]
+      if {$gain > 2.0} {
+        dict set centre_steps $name $gain
+      }
+    }
+    dict set centre_arrivals $name $latest
+  }
+}
+foreach branch $centre_branches {
+  set name [lindex $branch 0]
+  set latest [dict get $centre_arrivals $name]
+  puts [format "clock: branch %s, latest unit at %.1f ps after %d buffers" \
+    $name $latest [dict get $centre_counts $name]]
+  set step [expr {[dict exists $centre_steps $name] ? [dict get $centre_steps $name] : $clock_balance_step_ps}]
+  if {abs($latest - $balance_target) > ($step + $clock_balance_step_ps) / 2.0} {
+    error "clock: branch $name's latest unit at $latest ps, target $balance_target ps"
+  }
+}
+
 set gate_delays [balance gate $balance_target]
 set leaf_delays [balance leaf $balance_target]
 lassign [sink_arrivals] gates leaves registers

@@ -123,8 +123,12 @@ set clock_net_reach              100.0
 # A clk_core port register later than this after their mean at SS is moved
 # up its tree (clock.tcl), in ps; sign-off allows 55.55.
 set clock_port_pull_ps           30.0
-# Longest wire between two buffers of a slice pin's branch, in um
+# Longest wire between two buffers of a branch from the port, in um
 set clock_branch_span            45.0
+# A buffer of the tree whose path from the port is longer than its distance
+# from the port by more than this, in um, is hung on a branch from the port
+# (clock.tcl). Such leaves, chained at clock_net_reach, share a branch.
+set clock_detour                 300.0
 
 # ------------------------------------------------------------------------------
 # Scan
