@@ -1688,3 +1688,337 @@ Table 17. Findings on the routed repair's round rule.
      - weakness
      - The comment gives both trials and that fact.
      - none needed
+
+19 Review of the leaves beside the port
+=======================================
+
+In run T21 nine register leaves in the vertical channel and the south strip
+hung on clknet_4_8_0, whose driver stands east of u_slice3 and whose leg back
+to the port crosses the slice, and four leaves ahead of the owner command's
+gates came round the tree the same way (run log, section 2.23). Trial X46
+took every buffer of the tree whose path from the port is more than 300 um
+longer than its distance from the port off its tree net and hung such
+buffers on branches from the port. It split them into groups at their
+median, gave each group a head buffer of its own, and fitted each branch on
+the latest gated unit behind it. In its run all fifteen buffers formed one
+group. It kept trial X44's repeaters and copies on the builder's delay
+nets. A reviewer who had only the requirements, sign-off's timing and
+closing help, the diff and X46's tree and global routing logs worked cases
+through it, measured arrivals and slews on X46's tree database read-only at
+SS, TT and FF, and ran no flow. Table 18 lists the findings. Trial X47 took
+the fixes named below; it was lost with the machine before its results were
+read, and trial X48 is the same change written again and run (run log,
+section 2.23).
+
+Table 18. Findings on the leaves beside the port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The number of head buffers on the port net has no bound: the
+       groups split at their median, so one more qualifying leaf gives
+       three to five groups, and each head adds 2.6 to 2.9 ps to every
+       path from the port (port slew 105.9 to 110.8 ps at SS, 67.9 to 71.4
+       ps at TT).
+     - major
+     - All branches share one head buffer at the port.
+     - trial X48's tree log
+   * - F2
+     - Gate leaves and register leaves on one branch are fitted on the
+       latest gated unit, so the register leaves behind it were early and
+       took three or four BUFx4 delay buffers each in the balance, and
+       their registers spread from -19 to +6.5 ps about the target.
+     - minor
+     - Leaves ahead of gates and leaves of registers get branches of their
+       own.
+     - trial X48's tree log
+   * - F3
+     - The branch is almost all cell delay and is fitted at SS only; at FF
+       its registers arrive 15.5 to 18.9 ps earlier against the rest of
+       the tree, and the earliest registers at FF are now on the branch
+       (-25.4 ps from the mean). No path fails on it in X46.
+     - minor
+     - Not fixed. A fit at FF as well as SS would close it. Listed as a
+       weakness.
+     - weakness
+   * - F4
+     - clkbuf_4_8_0 is left driving only the builder's dummy load
+       clkload27 once its leaves have moved.
+     - minor
+     - Buffers left with only dummy loads are removed with those loads,
+       walking up from the nets that the moved leaves left.
+     - trial X48's tree log
+   * - F5
+     - The detour measure selects by nearness to the port rather than by
+       lateness: leaves 67 and 68, 24 ps late and launching the worst gate
+       enable path, are not taken, and the 300 um threshold lies in a gap
+       of 52 um between the taken leaves and the next (270 um).
+     - minor
+     - Not fixed. Listed as a weakness.
+     - weakness
+   * - F6
+     - The fit is not checked against its target, a branch buffer's point
+       is not checked against the slices and memories, a leaf that cannot
+       be traced is skipped without a line, and nothing is printed when no
+       leaf qualifies.
+     - minor
+     - The flow stops when a branch's latest unit lies more than one
+       balance step from the target or when a branch buffer would stand
+       on a slice or memory, and prints a line for a leaf that cannot be
+       traced and when no leaf qualifies.
+     - trial X48's tree log
+   * - F7
+     - The balance target (90% of the registers) is taken while the
+       branches are at their fewest buffers, so their registers count early.
+     - weakness
+     - Not fixed: in X46 the target is set by the latest slice branch, not
+       by the percentile. Listed as a weakness.
+     - weakness
+   * - F8
+     - A clause of X46 for leaves beside a memory never fired in its run,
+       and a candidate below another candidate was moved on its own
+       (delaybuf_50 apart from clkbuf_leaf_60).
+     - weakness
+     - X48 has no such clause, and a candidate below another moves with
+       it.
+     - trial X48's tree log
+   * - F9
+     - The grouping reuses clock_net_reach without saying so, and the
+       comments were long and named cells of one run.
+     - weakness
+     - setup.tcl says that leaves within clock_net_reach of each other share
+       a branch, and the comments were shortened.
+     - none needed
+
+20 Review of the leaves beside the port, second version
+========================================================
+
+Trial X48 is the change of section 19 with the fixes of F1, F2, F4, F6 and
+F8, written again after X47 was lost (run log, section 2.23). A reviewer who
+had only the requirements, sign-off's timing and closing help, the diff,
+the proposed plan text and X48's tree and global routing logs worked cases
+through it. It loaded the tree and global routing databases of X48 and of
+release run T22, which started from the same placement, read-only at SS, TT
+and FF, one corner to a session, and measured arrivals, slews, the port
+window, the slice pins, the paths to and from the 335 moved registers and
+the detour of every remaining leaf. It ran the change's own procedures on
+X48's tree database in memory to reproduce H1 and H2, wrote nothing back,
+and ran no flow stage, extraction or sign-off, so its figures are
+estimates. H6 is reasoned from the code and the log. Table 19 lists the
+findings. The change with the fixes of H1 to H3 and H9 ran as trial X52 and
+is landed.
+
+At global routing X48 held every port register in its window at every
+corner (T22: four outside, the latest 85.2 ps after the mean at SS), cut the
+worst clock slew at TT from 275.7 to 105.4 ps and the pins over 60 ps from
+34 to 21, and met hold to -11.3 ps (T22 -47.8 ps). Its worst setup, -67.2 ps
+against -33.4 ps, lies on patch queue gate enables whose clock paths agree
+within 3 ps in both runs, so the loss is in the repaired data paths.
+
+Table 19. Findings on the leaves beside the port, second version.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The branches are built before the leaf copies at memories, and the
+       fit rebuilds each branch with only the leaves it moved. A copy hung
+       on a branch's end in between is left without a clock when the end
+       net is destroyed (reproduced in memory on centre1), or stays at the
+       head 16 stages early when the branch has no buffer yet.
+     - major
+     - A rebuilt branch moves every load of its old end net, and a branch
+       of leaves keeps one buffer at least, so that its end net is its
+       own.
+     - no case in X52, reasoned from the code
+   * - H2
+     - A branch ends at the mean position of its leaves, which can lie on
+       a slice. centre1's end at (199.7, 15.8) um is 5 um inside the
+       vertical channel, and a rebuild with its end at (190.7, 13.8) um
+       stopped the tree stage on a buffer over u_slice0. With no buffer,
+       nothing is checked.
+     - major
+     - Every branch of leaves runs up the vertical channel alone and ends
+       there at the leaves' mean height.
+     - trial X52's tree log
+   * - H3
+     - With the delay nets among the tree nets, delaynet_14 was split at
+       patch queue 2's memory, and clock_leaf_copy8 east of the memory
+       hung on clknet_3_6_0, which grew from 130.2 to 162.5 um. At TT the
+       copy's input saw 84.7 ps, and clock_repeater0, clkbuf_leaf_37 and
+       clkbuf_leaf_36 rose to 74.4, 70.8 and 65.7 ps (limit 60 ps).
+     - major
+     - Delay nets get repeaters but no copies at memories. The repeaters
+       work (delaynet_61 and delaynet_19, 231.3 and 187.8 ps in T22, pass).
+     - trial X52's tree log
+   * - H4
+     - A branch of buffers fitted at SS runs early at the other corners
+       and after routing: the moved registers against the rest read -7.6,
+       -15.7 and -21.1 ps at SS, TT and FF at global routing, and five FF
+       hold paths from moved owner command registers into
+       u_owncmd.u_entries.g_entry[3] miss, the worst by 8.8 ps (T22 +5.0
+       ps). The port window holds.
+     - minor
+     - Not fixed. A fit at SS and FF or a shorter branch (H5) would close
+       it. Listed as a weakness.
+     - weakness
+   * - H5
+     - The branches share only the port with the rest of the tree, so
+       paths between moved and other registers lose up to 52.7 ps of
+       reconvergence credit on setup and 30.4 ps on hold. The worst setup
+       into the moved registers at the tree stage fell from +28.9 to
+       +0.09 ps.
+     - minor
+     - Not fixed. Tapping the branches from the roots of the register tree
+       and of the gate tree at the top of the vertical channel would keep
+       the credit. Listed as a weakness.
+     - weakness
+   * - H6
+     - The free-against-gated step and the balance target run before the
+       branches are fitted, so the 130 moved free registers count about
+       150 ps early. The step passed with 4.4 ps to spare, and 30 more
+       moved registers would delay the other 2,452 free ones by about 23
+       ps.
+     - minor
+     - Not fixed. Listed as a weakness.
+     - weakness
+   * - H7
+     - Selection by detour misses late leaves and takes early ones:
+       clkbuf_leaf_67 and 68 of the register tree arrive 26 ps late with
+       92 to 95 ps of TT slew and launch the worst setup path, but their
+       detours are 237.5 and 263.5 um, while clkbuf_leaf_59 moved although
+       7.7 ps early. The log called every candidate beside the port.
+     - weakness
+     - The log gives the detour alone. Selection by lateness is not
+       made. Listed as a weakness with F5.
+     - weakness
+   * - H8
+     - The shared head is the seventh load on the port net, and the slew
+       at clkbuf_0_clk_core/A at TT rises from 90.8 to 93.4 ps.
+     - weakness
+     - Not fixed. Listed as a weakness.
+     - weakness
+   * - H9
+     - The grouping is chained, not "within 100 um of each other"; the
+       plan did not say that delay nets were also copied; the header of
+       the branches did not fit a branch of leaves; one name was both a
+       procedure and a dictionary; and the fit's 15 ps tolerance left 3
+       ps over half of the 24.1 ps step, so a longer step would stop a
+       clean build.
+     - weakness
+     - The texts say chained, the dictionary is renamed, and the
+       tolerance is the mean of the measured step and the balance step.
+     - none needed
+
+21 Review of the gates driving their registers
+===============================================
+
+The builder grows a tree of two levels below every clock gate, so a gate's
+clock pin runs a gate and two buffers ahead of its registers, and the
+enables of the patch queues' front gates held the top's worst setup at
+global routing (run log, section 2.23). Trial X49 let every clk_core gate
+with at most 24 sinks drive them itself as an ICGx4_ASAP7_75t_R, removed
+the builder's buffers and dummy loads below it, and left the balance to
+delay the gate's clock pin. A reviewer who had only the requirements,
+sign-off's timing and closing help, the diff, the proposed plan text, the
+whole tree script and X49's tree and global routing logs and reports worked
+cases through it. It loaded the tree and global routing databases of X49
+and of release run T22, which started from the same placement, read-only at
+SS, TT and FF, one corner to a session, and ran no flow stage, extraction or
+sign-off, so its figures are estimates. U6 to U8 are reasoned from the code.
+Table 20 lists the findings. The change is not landed (U1).
+
+Table 20. Findings on the gates driving their registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - U1
+     - A gate driving 18 to 22 registers itself gives them more than the
+       60 ps clock slew that sign-off allows at TT. At global routing 97
+       register clock pins were over 60 ps at TT (T22: 1), the worst
+       u_patchq2.u_front.g_entry[4].word[55]_reg/CLK at 70.2 ps, and 772
+       at SS (T22: 3), up to 100.8 ps.
+     - major
+     - Not fixed, and the change is not landed. One BUFx8 kept below
+       every gate with more than about seven registers would hold the
+       limit: where the leaf balance put one back (U4), 17 to 19 registers
+       saw 30 ps at TT and arrived 68 ps after the gate's clock pin,
+       against 96 ps for the same gates in T22.
+     - not landed
+   * - U2
+     - The worst enables, those of patch queue 2's front gates with 32
+       and 33 registers, do not qualify, so the worst enable still misses
+       by 24.5 ps (T22 24.2 ps) and the worst setup is -35.5 ps (T22
+       -33.4 ps). Only the enables' TNS (-324 against -857 ps) and their
+       count (41 against 62) improve.
+     - minor
+     - Not fixed. Those gates need smaller copies or a different cure.
+     - not landed
+   * - U3
+     - The comment and plan text put the gate 110 to 125 ps ahead of its
+       registers. In T22 it is 80 to 117 ps (mean 88.5 ps), and after the
+       change 47 ps, since an ICGx4 driving 13 to 22 registers takes 57
+       to 68 ps itself, so the gain is 34 to 41 ps.
+     - minor
+     - The run log gives the measured figures.
+     - not landed
+   * - U4
+     - The leaf balance put a BUFx8 back below four of the changed gates
+       (u_patchq2.u_front.g_entry[10].u_gate.u_cell among them), so 103
+       gates, not the logged 107, drive their registers at the end.
+     - minor
+     - Not fixed.
+     - not landed
+   * - U5
+     - The worst enable hold at FF on a changed gate fell from 48.1 to 4.3
+       ps, and two scan-input hold misses grew, the worst
+       u_owncmd.u_entries.g_entry[1].word[89]_reg/SI from -3.2 to -14.6 ps.
+     - minor
+     - Not fixed.
+     - not landed
+   * - U6
+     - The selection takes any gate on clk_core, so a memory gate (an
+       ICGx4 of another threshold voltage) would be swapped if the
+       builder put a buffer under it. None was in X49.
+     - weakness
+     - Not fixed.
+     - not landed
+   * - U7
+     - The walk below a gate stops at 16 levels without a message.
+     - weakness
+     - Not fixed.
+     - not landed
+   * - U8
+     - The port register pull cannot move a register that hangs straight
+       on a gate. None of the 494 port registers did in X49.
+     - weakness
+     - Not fixed.
+     - not landed
+   * - U9
+     - Most of X49's hold loss (-978 of -2,099 ps of hold TNS at FF) lies
+       behind delaynet_61, 169 um long without a repeater, which the
+       repeater step did not see because it took only the builder's
+       clknet nets.
+     - weakness
+     - The builder's delay nets get repeaters (trials X51 and X52).
+     - run log, section 2.23
