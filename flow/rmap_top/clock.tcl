@@ -474,6 +474,40 @@ proc net_driver {net} {
   return NULL
 }
 
+# Buffer counts fitted so that each branch meets its target, in three passes
+# from an assumed step and then from the step that each branch measured;
+# measure returns the arrivals by branch name.
+proc branch_fit {branches counts arrivals targets shortest measure} {
+  set steps [dict create]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set last_counts $counts
+    foreach branch $branches {
+      set name [lindex $branch 0]
+      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : $::clock_balance_step_ps}]
+      set count [expr {max([$shortest $branch], [dict get $counts $name] \
+        + int(floor(([dict get $targets $name] - [dict get $arrivals $name]) / $step + 0.5)))}]
+      if {$count != [dict get $counts $name]} {
+        dict set counts $name $count
+        branch_build $branch $count
+      }
+    }
+    estimate_parasitics -placement
+    set measured [{*}$measure $branches]
+    foreach branch $branches {
+      set name [lindex $branch 0]
+      set change [expr {[dict get $counts $name] - [dict get $last_counts $name]}]
+      if {$change != 0} {
+        set gain [expr {([dict get $measured $name] - [dict get $arrivals $name]) / $change}]
+        if {$gain > 2.0} {
+          dict set steps $name $gain
+        }
+      }
+      dict set arrivals $name [dict get $measured $name]
+    }
+  }
+  return [list $counts $arrivals $steps]
+}
+
 proc point_blocked {x y} {
   foreach box [concat $::slice_boxes $::memory_boxes] {
     if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
@@ -1213,39 +1247,26 @@ proc centre_latest {branch gates leaves} {
   return $latest
 }
 
+proc centre_measure {branches} {
+  lassign [sink_arrivals] gates leaves registers
+  set result [dict create]
+  foreach branch $branches {
+    dict set result [lindex $branch 0] [centre_latest $branch $gates $leaves]
+  }
+  return $result
+}
+
 set centre_counts [dict create]
-set centre_arrivals [dict create]
-set centre_steps [dict create]
+set centre_targets [dict create]
 foreach branch $centre_branches {
   dict set centre_counts [lindex $branch 0] [centre_shortest $branch]
-  dict set centre_arrivals [lindex $branch 0] [centre_latest $branch $gates $leaves]
+  dict set centre_targets [lindex $branch 0] $balance_target
 }
-for {set pass 0} {$pass < 3 && [llength $centre_branches] > 0} {incr pass} {
-  set last_counts $centre_counts
-  foreach branch $centre_branches {
-    set name [lindex $branch 0]
-    set step [expr {[dict exists $centre_steps $name] ? [dict get $centre_steps $name] : $clock_balance_step_ps}]
-    set centre_count [expr {max([centre_shortest $branch], [dict get $centre_counts $name] \
-      + int(floor(($balance_target - [dict get $centre_arrivals $name]) / $step + 0.5)))}]
-    if {$centre_count != [dict get $centre_counts $name]} {
-      dict set centre_counts $name $centre_count
-      branch_build $branch $centre_count
-    }
-  }
-  estimate_parasitics -placement
-  lassign [sink_arrivals] gates leaves registers
-  foreach branch $centre_branches {
-    set name [lindex $branch 0]
-    set latest [centre_latest $branch $gates $leaves]
-    set change [expr {[dict get $centre_counts $name] - [dict get $last_counts $name]}]
-    if {$change != 0} {
-      set gain [expr {($latest - [dict get $centre_arrivals $name]) / $change}]
-      if {$gain > 2.0} {
-        dict set centre_steps $name $gain
-      }
-    }
-    dict set centre_arrivals $name $latest
-  }
+set centre_arrivals [centre_measure $centre_branches]
+set centre_steps [dict create]
+if {[llength $centre_branches] > 0} {
+  lassign [branch_fit $centre_branches $centre_counts $centre_arrivals $centre_targets \
+    centre_shortest centre_measure] centre_counts centre_arrivals centre_steps
 }
 foreach branch $centre_branches {
   set name [lindex $branch 0]
@@ -1406,32 +1427,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
 set slice_target [expr {$register_mean - $slice_latency}]
 puts [format "clock: slice pins due at %.1f ps" $slice_target]
 
-# Counts from an assumed step, then from the step that each branch measured
-set branch_steps [dict create]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set last_counts $counts
+proc slice_measure {branches} {
+  set result [dict create]
   foreach branch $branches {
     set name [lindex $branch 0]
-    set step [expr {[dict exists $branch_steps $name] ? [dict get $branch_steps $name] : $clock_balance_step_ps}]
-    set branch_count [expr {max([branch_shortest $branch], [dict get $counts $name] + int(floor(($slice_target - [dict get $arrivals $name]) / $step + 0.5)))}]
-    if {$branch_count != [dict get $counts $name]} {
-      dict set counts $name $branch_count
-      branch_build $branch $branch_count
-    }
+    dict set result $name [get_property [get_pins $name/clk_core] arrival_max_rise]
   }
-  estimate_parasitics -placement
-  foreach branch $branches {
-    set name [lindex $branch 0]
-    set arrival [get_property [get_pins $name/clk_core] arrival_max_rise]
-    if {[dict get $counts $name] != [dict get $last_counts $name]} {
-      set gain [expr {($arrival - [dict get $arrivals $name]) / ([dict get $counts $name] - [dict get $last_counts $name])}]
-      if {$gain > 2.0} {
-        dict set branch_steps $name $gain
-      }
-    }
-    dict set arrivals $name $arrival
-  }
+  return $result
 }
+
+set slice_targets [dict create]
+foreach branch $branches {
+  dict set slice_targets [lindex $branch 0] $slice_target
+}
+lassign [branch_fit $branches $counts $arrivals $slice_targets branch_shortest slice_measure] \
+  counts arrivals
 foreach branch $branches {
   set name [lindex $branch 0]
   set arrival [dict get $arrivals $name]
