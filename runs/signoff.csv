@@ -16,16 +16,16 @@ rmap_slice,synth_cells,18875
 rmap_slice,timed_endpoints,18590
 rmap_slice,wire_length_um,134308
 rmap_top,bench_invalidate_cycles,266
-rmap_top,cell_area_um2,7094.47
+rmap_top,cell_area_um2,7079.93
 rmap_top,core_area_um2,79193.5
 rmap_top,die_area_um2,80488.7
 rmap_top,excepted_endpoints,988
 rmap_top,exceptions,16
-rmap_top,hold_slack_ns,0.00871
+rmap_top,hold_slack_ns,0.003522
 rmap_top,max_delays_ns,1.111
 rmap_top,period_ns,1.111
-rmap_top,power_mw,113.921
-rmap_top,setup_slack_ns,-0.034053
+rmap_top,power_mw,113.923
+rmap_top,setup_slack_ns,-0.019378
 rmap_top,synth_cells,29769
 rmap_top,timed_endpoints,44922
-rmap_top,wire_length_um,583593
+rmap_top,wire_length_um,583205
