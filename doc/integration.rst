@@ -225,7 +225,9 @@ rst_core_n  clk_core 30 ns       Clears every request, slot, queue, record, inde
 rst_reg_n   clk_reg  30 ns       Clears reg_ack and the handshake state on the
                                  clk_reg side only. An access in flight is performed
                                  once or not at all. reg_irq is low during the reset
-                                 and valid two clk_reg edges after release.
+                                 and valid from the fourth clk_reg edge after
+                                 rst_reg_n rises, two edges after the clk_reg side
+                                 leaves reset.
 =========== ======== =========== ===================================================
 
 30 ns is three clk_reg periods, so a reset of that length is low at two
@@ -246,15 +248,22 @@ Table 8. Rules that keep the block live.
 ========== ========================================= ===============================================
 Neighbour  Rule                                      Reason
 ========== ========================================= ===============================================
-owner      Keep taking records on own\ *k*\ _rec     own_ins_ready can wait for the slices, and the
-           while waiting to send on own_ins.         slices wait for the owners to take their
-                                                     records, so an owner that stops both can
-                                                     deadlock the block.
-owner      ACK each FENCE once the records ahead of  A completion leaves only after all three owners
-           it are applied.                           have acknowledged two fences.
-owner      Answer each FLUSH with one FLUSH_ACK, and pcie_req_ready stays low after a core reset
-           take a FLUSH only when no FLUSH_ACK of    until all three FLUSH_ACKs have arrived.
-           its own is waiting.
+owner      Take every record of every kind on        own_ins_ready can wait for the slices, and the
+           own\ *k*\ _rec within a bounded time,     slices wait for the owners to take their
+           FLUSH included, whatever else the owner   records, so an owner that holds back any
+           waits for.                                record can deadlock the block.
+owner      ACK each FENCE at an edge after taking    A completion leaves only after all three owners
+           it, once the records ahead of it are      have acknowledged two fences. An ACK at the
+           applied.                                  edge of the take is dropped.
+owner      Answer each FLUSH with one FLUSH_ACK, in  pcie_req_ready stays low after a core reset
+           order, also while earlier FLUSH_ACKs      until all three FLUSH_ACKs have arrived.
+           wait to be sent.
+owner      Drop every unsent ACK and FLUSH_ACK when  A FLUSH_ACK from before the reset would answer
+           rst_core_n is asserted, the one waiting   the reset's FLUSH, and the ACKs behind it would
+           on own_ins included.                      reach the requests after the reset.
+owners     Share own_ins through an arbiter that     A FLUSH_ACK that is never served holds
+           serves every waiting owner within a       pcie_req_ready low after a core reset.
+           bounded time (round robin).
 PCIe       Keep running through a reset of           The owners answer the FLUSH that follows it.
            clk_core.
 ========== ========================================= ===============================================

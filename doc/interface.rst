@@ -138,11 +138,13 @@ payload 11        S (size) bit
 payload 0         global invalidate
 ======= ========= ===================================================
 
-A beat with pcie_req_last high that is not preceded by a header beat, and a
-header beat followed by another header beat, are malformed. The malformed
-beat is discarded, the earlier header too in the second case, and
-IRQ_STATUS.MALFORMED is set. After two headers the payload that follows has
-no header either, and is discarded too. A discarded request gets no completion.
+A beat with pcie_req_last high that does not follow a header waiting for its
+payload, and a header beat that follows such a header, are malformed. The
+malformed beat is discarded, the waiting header too in the second case, and
+IRQ_STATUS.MALFORMED is set. A header that follows a discarded header starts
+a new request. So header, header, payload is discarded whole, and header,
+header, header, payload gives one request from the third header. A discarded
+request gets no completion.
 
 The range of a request follows the PCIe rule for the S bit. With S low the
 range is the single page at address bits 47 to 12. With S high, let n be the
@@ -243,8 +245,10 @@ IRQ_STATUS.UNEXPECTED. An INSERT of an owner that has an unanswered FLUSH is
 never stored. It is sent as INSERT_REJECT and returns as a POISON record
 (section 9.3). The top counts the unanswered FLUSHes of each owner from the
 cycle a FLUSH enters the owner's lane, and each FLUSH_ACK answers one of
-them. A FLUSH_ACK is expected only for a FLUSH that the owner took on
-own\ *k*\ _rec at an earlier edge; an earlier one is unexpected. From a core reset until
+them. An ACK is expected only for a FENCE, and a FLUSH_ACK only for a FLUSH,
+that the owner took on own\ *k*\ _rec at an earlier edge. One accepted at the
+edge of the take, or before it, is unexpected, and a FENCE whose ACK is
+dropped still awaits one. From a core reset until
 an owner's FLUSH_ACK, every ACK of that owner is dropped and counted in
 DROPPED without setting IRQ_STATUS.UNEXPECTED, since it can only answer a
 FENCE from before the reset.
@@ -270,11 +274,12 @@ register for a read, exactly once per request.
 -------------
 
 Registers are 32 bits wide, one to each address. Table 7 lists them.
-Unlisted addresses and unlisted bits read zero and ignore writes. Counters
-(access RO/WC) saturate at 0xFFFFFFFF, are not changed by a read, and are
-cleared by a write of any value. Events reach the counters three cycles
-after they are seen at the ports, and those that reach a counter in the
-cycle of a clearing write are not counted.
+Unlisted addresses and unlisted bits read zero and ignore writes. A
+register of access RO/WC is not changed by a read and is cleared by a write
+of any value. The counters (every RO/WC register except ERR_LOG) saturate at
+0xFFFFFFFF. Events reach the counters and ERR_LOG three cycles after they are
+seen at the ports. An event that reaches a counter in the cycle of a clearing
+write is not counted, and one that reaches ERR_LOG in that cycle is logged.
 
 Table 7. Registers.
 
@@ -287,8 +292,8 @@ Address Name          Access Reset       Description
 0x03    IRQ_MASK      RW     0           bit k enables IRQ_STATUS bit k onto reg_irq
 0x04    CORRECTED     RO/WC  0           corrected SEC-DED events, all slices
 0x05    UNCORRECTABLE RO/WC  0           uncorrectable SEC-DED events and chain errors
-0x06    ERR_LOG       RO     0           [1:0] slice of the last uncorrectable event,
-                                         [31] an event was logged; a write clears it
+0x06    ERR_LOG       RO/WC  0           [1:0] slice of the last uncorrectable event,
+                                         [31] an event was logged
 0x07    COMPLETIONS   RO/WC  0           Invalidate Completions sent
 0x08    REJECTS       RO/WC  0           INSERTs sent as INSERT_REJECT
 0x09    DROPPED       RO/WC  0           owner commands dropped (section 5.2)
@@ -445,12 +450,13 @@ Each slice has two ways of 256 sets and 512 records.
   (SET_FULL, which takes precedence), or no record is free (NO_RECORD),
   nothing is stored, the insert leaves on dep\_ as a POISON record with its owner,
   structure, field, page and tag 0, and res_status gives the reason.
-  A slice holds at most 512 records, and an entry at most 512. The records
-  of a cleared entry are free again only once the walker has sent them on
-  dep\_, so an INSERT can meet NO_RECORD while records of earlier hits are
-  still waiting.
+  A slice holds at most 512 records, and an entry at most 512. A record of
+  a cleared entry is free again in the cycle in which the walker reads it
+  into the two-place output register of dep\_, up to two records before it
+  is accepted on dep\_. An INSERT can meet NO_RECORD while records of
+  earlier hits still wait for the walker.
 - INSERT_REJECT stores nothing. It leaves on dep\_ as a POISON record, in
-  command order.
+  command order. INSERT_REJECT and MARK do not read the index.
 - WALK visits every set and clears every valid entry whose page equals
   cmd_page on the bits set in cmd_mask and whose PASID equals cmd_pasid, or
   any PASID when cmd_global is high. The chains of the cleared entries leave
@@ -480,24 +486,28 @@ WALK therefore gives its result 257 cycles after the LOOKUP accepted right
 before it. The figures of section 13 hold these rates, and lookup_cycles and
 walk_cycles have no margin.
 
-cmd_ready is low for at least 128 and at most 132 cycles after the first
-cycle with rst_core_n high, while the index is cleared, during error
-recovery (section 11), and while a WALK is in progress, from the cycle after
-it is accepted until its last set can enter the pipeline. It can also fall for a cycle or more
-when the pipeline waits for a macro or for room in the hit buffer.
+cmd_ready is low for at least 128 and at most 132 cycles from the first
+cycle with rst_core_n high, that cycle included, while the index is cleared.
+It is also low during error recovery (section 11), and while a WALK is in
+progress, from the cycle after it is accepted until its last set can enter
+the pipeline. It can fall for a cycle or more when the pipeline waits for a
+macro or for room in the hit buffer.
 
 8.4 Dependent records
 ---------------------
 
 A hit entry, a poison, a MARK and a FLUSH wait in order in a ten-place hit
-buffer and a hazard table of HAZARD_DEPTH places (8 by default) until the
-chain walker has sent them. Each command reserves places for what it may add:
-LOOKUP, INSERT, INSERT_REJECT and MARK one, each set that a WALK reads two.
-A command enters P1 only while the free places of the hit buffer cover its
-own reservation and those of the commands that will be in P2 to P5 in the
-next cycle, so a WALK reads one set a cycle. The walker sends one record every two cycles
-while dep_ready is high. A deeper table lets lookups run further ahead of the
-walker. The rates of LOOKUP, INSERT and WALK do not depend on the depth.
+buffer and a hazard table of HAZARD_DEPTH places (16 in the delivered slice,
+4 to 16 allowed) until the chain walker has sent them. Each command reserves
+places for what it may add: LOOKUP, INSERT, INSERT_REJECT and MARK one, each
+set that a WALK reads two. A command enters P1 only while the free places of
+the hit buffer cover its own reservation and those of the commands that will
+be in P2 to P5 in the next cycle, so a WALK reads one set a cycle. The walker
+sends one record every two cycles while dep_ready is high and no INSERT
+writes a record. The record write of a stored INSERT at P5 holds the
+walker's read for that cycle. A deeper table lets lookups run further ahead
+of the walker. The rates of LOOKUP, INSERT and WALK do not depend on the
+depth.
 
 9 Top behaviour
 ===============
@@ -559,11 +569,13 @@ every INSERT accepted before the request became active.
 Where requests meet on one page or resource, the outcome is as follows.
 
 10.1 An INSERT accepted before a request of its page becomes active is found
-by that request and invalidated by a PATCH or POISON record ahead of the
-FENCE. An INSERT accepted in the cycle the request becomes active, or later
-while the request is active, returns as a POISON record ahead of FENCE(round
-1) of that request. In both cases the completion leaves after the owner has
-applied the record.
+by that request and invalidated by a PATCH or POISON record ahead of
+FENCE(round 0). Where its entry or chain meets an uncorrectable error, the
+FLUSH of section 11.2 invalidates it instead, ahead of FENCE(round 1). An
+INSERT accepted in the cycle the request becomes active, or later while the
+request is active, returns as a POISON record ahead of FENCE(round 1) of
+that request. In every case the completion leaves after the owner has
+applied the record or the FLUSH.
 
 10.2 Two active requests with overlapping ranges are independent. The first
 to reach an entry clears it and sends its chain, the other finds it empty.
@@ -638,8 +650,12 @@ pipeline or the input buffer at that time finish as above. In both cases every M
 after the failing command, or after the walker met the error, leaves after
 the FLUSH. A WALK that meets an uncorrectable entry gives res_hit 0 and
 status ERROR, after the chains of the entries that it matched in earlier
-sets. The chain that held a bad record is not followed further.
-A request in flight completes normally, since its FENCEs follow the FLUSH.
+sets. The chain that held a bad record is not followed further, and the
+LOOKUP that found the chain has already given its result (res_hit 1, status
+OK). A request in flight completes normally, since its FENCE(round 1)
+follows the FLUSH in every owner lane. After an uncorrectable record or a
+chain error its FENCE(round 0) may precede the FLUSH, without the records of
+the cut chain.
 
 11.3 Error injection
 --------------------
@@ -648,10 +664,12 @@ ERR_INJECT drives err_inject of every slice whose bit is set in the slice
 mask. Table 13 gives the modes. While a mode other than 0 is set, every
 codeword that an INSERT writes for its own entry or record in the chosen
 target is corrupted that way on its way into the macro, after the encoder. A
-write-back of a corrected word is never corrupted. Forwarding carries the clean word,
-so a command that follows the INSERT within four cycles of acceptance may
-see the intended word. Every command accepted four or more cycles after the
-INSERT reads the corrupted word.
+write-back of a corrected word is never corrupted. Forwarding carries the
+clean word, so a command that enters the pipeline (P1) up to three cycles
+after the INSERT entered it may see the intended word. The window is counted
+from that entry, which an INSERT waiting in the input buffer delays, and not
+from acceptance. Every command accepted after the INSERT's result has left
+reads the corrupted word.
 
 Table 13. Error injection modes.
 
@@ -676,6 +694,8 @@ cycles) with cmd_ready low, the top sends FLUSH to each owner, and
 pcie_req_ready stays low until all three owners have returned FLUSH_ACK.
 INSERTs of each owner return as POISON records until its FLUSH_ACK.
 own_ins_ready may be high during this time, so that FLUSH_ACK can arrive.
+The owners drop their unsent ACKs and FLUSH_ACKs when the reset is asserted
+(section 14, rule 7).
 
 A register access that is waiting for clk_core when rst_core_n is asserted is
 performed after the reset ends, on the registers' reset values. An access
@@ -693,7 +713,8 @@ access that clk_core had already acknowledged; the requester, which is reset
 by the same signal, must ignore reg_ack from the assertion of rst_reg_n until
 reg_ack has been low for one edge after the release. After that, no access
 from before the reset is acknowledged. reg_irq is low during the reset and
-shows IRQ_STATUS AND IRQ_MASK again two clk_reg edges after release.
+shows IRQ_STATUS AND IRQ_MASK again two clk_reg edges after the clk_reg side
+leaves reset, which is the fourth clk_reg edge after rst_reg_n rises.
 
 12.3 Both resets
 ----------------
@@ -734,19 +755,36 @@ invalidate_cycles  top      16 back-to-back 1024-page requests on an empty index
 14 Requirements on the owners
 =============================
 
-An owner must obey these rules, or the completion can leave while the owner
-still uses a translation of the range.
+An owner must obey these rules, or the block can stop, or the completion can
+leave while the owner still uses a translation of the range.
 
 1. It applies records in the order in which they arrive.
-2. It keeps taking records while it waits to send on own_ins.
-3. It sends ACK(tag) for a FENCE only after it has applied every record ahead
-   of the FENCE and sent every INSERT of a translation that it obtained before
-   it saw the FENCE.
+2. It takes every record of every kind, FLUSH included, within a bounded
+   time of its offer on own\ *k*\ _rec, whatever else it waits for, and also
+   while its commands wait to be sent on own_ins. own_ins_ready can stay low
+   while accepted INSERTs wait for a slice, and the slice can wait for an
+   owner lane, so an owner that holds back any record can stop the block.
+3. It sends ACK(tag) for a FENCE only at an edge after the one at which it
+   took the FENCE, and only after it has applied every record ahead of the
+   FENCE and sent every INSERT of a translation that it obtained before it
+   saw the FENCE.
 4. It never uses a translation that returns after a FENCE whose range covers
    it, and never inserts one.
 5. It answers every FLUSH with one FLUSH_ACK on own_ins after it has dropped
    every translation that it holds and every INSERT that it has not yet sent,
    and before any INSERT of a translation that it obtains after the FLUSH.
    ACKs that it has not yet sent stay, in their order.
-6. It takes a FLUSH record only when no FLUSH_ACK of its own is still
-   waiting to be sent.
+6. If it takes a FLUSH while a FLUSH_ACK of its own still waits to be sent,
+   it queues a further FLUSH_ACK behind that one. It sends one FLUSH_ACK for
+   each FLUSH, in order, each as rule 5 requires.
+7. When rst_core_n is asserted, it drops every ACK and FLUSH_ACK that it has
+   not yet sent, the one that waits on own_ins included. These answer records
+   from before the reset, and a FLUSH_ACK from before the reset would answer
+   the FLUSH that follows it, so that the ACKs behind it would reach the
+   requests after the reset.
+
+The owners share own_ins through an arbiter that serves each owner with a
+command waiting within a bounded time, for example in turn. A FLUSH_ACK
+that is never served holds pcie_req_ready low after a core reset.
+
+The top counts up to 511 unanswered FLUSHes of each owner.
