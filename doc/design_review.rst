@@ -1405,10 +1405,10 @@ Table 14. Findings on the owner command registers beside their readers.
        entry later: a fifth INSERT taken before the FLUSH_ACK fills the
        FIFO and holds ready low while the lane stalls.
      - major
-     - Not fixed. It needs a decision in the specification: a bound on
-       own_ins_ready, a separate path for ACKs and FLUSH_ACKs, or a
-       change to where an owner holds a FLUSH.
-     - weakness
+     - Fixed in the specification: owners take every record, FLUSH
+       included, and answer each FLUSH with its own FLUSH_ACK (section
+       22).
+     - message model and top testbench (section 22)
 
 The reviewer found part 1 (the enable) cycle-exact against the old
 version in traces of ready, the ACK fields, the insert entries, the events
@@ -2022,3 +2022,123 @@ Table 20. Findings on the gates driving their registers.
      - weakness
      - The builder's delay nets get repeaters (trials X51 and X52).
      - run log, section 2.23
+
+22 Review of the owner rules for FLUSH
+======================================
+
+Two FLUSHes in an owner lane, with the entry FIFO of u_owncmd full of
+INSERTs that wait for recovering or stalled slices, hung the block (finding
+D5): own_ins_ready refused the owners' FLUSH_ACKs with the INSERTs, and the
+owners, which took a FLUSH only while no FLUSH_ACK of their own waited,
+refused the second FLUSH, so the owner lanes and the slices stopped. The
+change withdraws that owner rule. An owner takes every record, FLUSH
+included, and answers each FLUSH with its own FLUSH_ACK. The RTL does not
+change, since the top already counts the FLUSHes that enter each lane and
+those the owner takes. A reviewer who had only the requirements, a note of
+the change, the failing sequence, u_owncmd with the modules it instantiates
+and sections 5, 9 to 12 and 14 of the interface specification worked cases
+through it, and ran u_owncmd alone under Icarus with driven owner takes,
+FLUSH entries, barriers and MARKs, and lanes that empty one entry every two
+cycles (seven cases). The top, the slices and the message model were not
+part of that simulation. Table 21 lists the findings and what was done.
+
+Table 21. Findings on the owner rules for FLUSH.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A core reset clears the top's FLUSH counts but not the owners. An
+       owner that holds an unsent FLUSH_ACK and an ACK(round 0, slot 0)
+       from before the reset takes the reset's FLUSH, and its old
+       FLUSH_ACK then answers it. reset_wait clears early, the old ACK is
+       forwarded and can count for a new request in slot 0, whose
+       completion can then leave while the owner still uses a covered
+       translation that waits behind its real FLUSH_ACK. The real
+       FLUSH_ACK is dropped as unexpected. With the withdrawn rule the old
+       FLUSH_ACK always arrived before the take.
+     - major
+     - Owners drop every unsent FLUSH_ACK when rst_core_n is asserted
+       (interface specification, section 14, rule 7; integration notes,
+       Table 8), so the first FLUSH_ACK after the reset answers its FLUSH
+       and older ACKs ahead of it are still dropped. An RTL mend that keeps the count of taken and
+       unanswered FLUSHes across a core reset would make the rule
+       unnecessary, and is not made.
+     - reviewer's harness (counts and forwarded ACK); the completion is
+       reasoned
+   * - E2
+     - An owner that follows the rules raises UNEXPECTED after a core
+       reset whenever an unsent FLUSH_ACK from before it is accepted.
+     - minor
+     - No such FLUSH_ACK exists under rule 7.
+     - reviewer's harness
+   * - E3
+     - The change sets no bound on the FLUSH_ACKs that an owner owes. Each
+       lane can carry the reset's FLUSH and one from each slice while the
+       FIFO is full, and a persistent fault gives a FLUSH for each
+       recovery. The 9-bit counts wrap at 512, after which the owner's
+       INSERTs are stored with FLUSHes unanswered.
+     - major
+     - A FLUSH_ACK carries no fields, so an owner holds the ones it owes
+       as a count of at least 9 bits (rule 6), and the specification
+       gives the top's limit of 511. No bound on the FLUSH rate under a
+       persistent fault is derived and the counts have no overflow check,
+       which stays a weakness.
+     - weakness
+   * - E4
+     - The rule to keep taking records held only while the owner's
+       commands wait. An owner that waits for a translation completion
+       queued behind an Invalidate Request, itself held by pcie_req_ready
+       after a core reset, may stop taking records and hold the reset's
+       FLUSH.
+     - minor
+     - Rule 2 now asks for every record within a bounded time, whatever
+       else the owner waits for.
+     - specification
+   * - E5
+     - The liveness argument assumes that the owners share own_ins
+       fairly. A fixed-priority arbiter that ranks one owner last can hold
+       its FLUSH_ACK, and so pcie_req_ready, for as long as the others
+       send INSERTs.
+     - minor
+     - The specification and Table 8 of the integration notes ask for an
+       arbiter that serves every waiting owner within a bounded time.
+     - specification
+   * - E6
+     - The change's note named no model case or test for a core reset
+       with unsent owner commands, a bounded owner queue or the arbiter.
+     - minor
+     - The message model's error configuration has slice errors, an entry
+       FIFO whose room alone sets own_ins readiness and counts of entered
+       and taken FLUSHes. With the withdrawn rule it deadlocks, and with
+       owners that keep their FLUSH_ACKs across a core reset it finds an
+       ACK for a free slot (model record, sections 5 and 6). The top
+       testbench's flush runs repeat the failing sequence four times, and
+       its owners drop their unsent FLUSH_ACKs at a core reset. Neither
+       has a fixed-priority arbiter or an owner with a bounded queue, and
+       the testbench has no directed case of a core reset with an unsent
+       FLUSH_ACK and an ACK behind it.
+     - message model, top testbench (flush runs)
+   * - E7
+     - No fault found in the counts for a FLUSH_ACK accepted at the edge
+       at which the next FLUSH is taken, one accepted at the edge of its
+       own FLUSH's take (unexpected), the reset's FLUSH followed by a
+       slice's before the first answer, two slice errors, ACKs dropped
+       while reset_wait is set, and a translation obtained between two
+       FLUSHes.
+     - note
+     - None.
+     - reviewer's harness, and reasoning for the last two
+   * - E8
+     - Barriers and second-round MARKs ride on the next entry pushed, an
+       INSERT included, so INSERT traffic does not starve them, and
+       INSERT_REJECTs that wait for a recovering slice add no loop.
+     - note
+     - None.
+     - reviewer's harness

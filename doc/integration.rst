@@ -258,9 +258,9 @@ owner      ACK each FENCE at an edge after taking    A completion leaves only af
 owner      Answer each FLUSH with one FLUSH_ACK, in  pcie_req_ready stays low after a core reset
            order, also while earlier FLUSH_ACKs      until all three FLUSH_ACKs have arrived.
            wait to be sent.
-owner      Drop every unsent ACK and FLUSH_ACK when  A FLUSH_ACK from before the reset would answer
-           rst_core_n is asserted, the one waiting   the reset's FLUSH, and the ACKs behind it would
-           on own_ins included.                      reach the requests after the reset.
+owner      Drop every unsent FLUSH_ACK when          A FLUSH_ACK from before the reset would answer
+           rst_core_n is asserted, the one waiting   the reset's FLUSH, and the older ACKs behind it
+           on own_ins included.                      would reach the requests after the reset.
 owners     Share own_ins through an arbiter that     A FLUSH_ACK that is never served holds
            serves every waiting owner within a       pcie_req_ready low after a core reset.
            bounded time (round robin).

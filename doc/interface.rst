@@ -694,7 +694,7 @@ cycles) with cmd_ready low, the top sends FLUSH to each owner, and
 pcie_req_ready stays low until all three owners have returned FLUSH_ACK.
 INSERTs of each owner return as POISON records until its FLUSH_ACK.
 own_ins_ready may be high during this time, so that FLUSH_ACK can arrive.
-The owners drop their unsent ACKs and FLUSH_ACKs when the reset is asserted
+The owners drop their unsent FLUSH_ACKs when the reset is asserted
 (section 14, rule 7).
 
 A register access that is waiting for clk_core when rst_core_n is asserted is
@@ -774,13 +774,14 @@ leave while the owner still uses a translation of the range.
    every translation that it holds and every INSERT that it has not yet sent,
    and before any INSERT of a translation that it obtains after the FLUSH.
    ACKs that it has not yet sent stay, in their order.
-6. If it takes a FLUSH while a FLUSH_ACK of its own still waits to be sent,
-   it queues a further FLUSH_ACK behind that one. It sends one FLUSH_ACK for
-   each FLUSH, in order, each as rule 5 requires.
-7. When rst_core_n is asserted, it drops every ACK and FLUSH_ACK that it has
-   not yet sent, the one that waits on own_ins included. These answer records
-   from before the reset, and a FLUSH_ACK from before the reset would answer
-   the FLUSH that follows it, so that the ACKs behind it would reach the
+6. If it takes a FLUSH while FLUSH_ACKs of its own still wait to be sent, it
+   owes one more. It sends one FLUSH_ACK for each FLUSH, each as rule 5
+   requires. A FLUSH_ACK carries no fields, so an owner can hold the ones it
+   owes as a count of at least 9 bits.
+7. When rst_core_n is asserted, it drops every FLUSH_ACK that it has not
+   yet sent, the one that waits on own_ins included. A FLUSH_ACK from before
+   the reset would answer the FLUSH that follows it and end the dropping of
+   older ACKs (section 5.2) too early, so that they could count for the
    requests after the reset.
 
 The owners share own_ins through an arbiter that serves each owner with a

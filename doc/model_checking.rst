@@ -8,10 +8,14 @@ Egret-RMAP protocol models
 The ordering of invalidates, inserts, fences and flushes is checked in two
 Murphi models before the RTL of the tracker, the owner lanes and the slice
 pipeline is written. The message model holds the top, the slices and the
-owners as queues of messages. The pipeline model holds one slice cycle by
-cycle. Both are run by ``make model`` with the Rumur model checker (Debian
-package ``rumur``), compiled with ``cc -O2 -mcx16`` and run on 4 threads
-with a limit of 300 s each.
+owners as queues of messages, and is run in two configurations: the base
+configuration with core resets, and the error configuration, which adds
+uncorrectable slice errors at a smaller size. The pipeline model holds one
+slice cycle by cycle. ``make model`` runs all three with the Rumur model
+checker (Debian package ``rumur``), compiled with
+``cc -O2 -mcx16`` and run on 4 threads with a limit of 300 s each. The
+error configuration is made from rmap_messages.m by changing four
+constants (SLOTS 1, DEPQ_DEPTH 1, RECQ_DEPTH 1, SLICE_ERRORS 1).
 
 Table 1 lists what each model contains.
 
@@ -20,17 +24,27 @@ Table 1 lists what each model contains.
 
    * - Model
      - Contents
-   * - rmap_messages.m
+   * - rmap_messages.m, base
      - 2 owners, 2 pages, 2 slices (page p in slice p), 2 tracker slots with
-       tag {round, slot}, splitter, owner command intake with the insert
-       check, insert bus, insert queues (depth 1), slice command queues
-       (depth 1), dep\_ queues (depth 2), gather lanes that take each MARK
-       on their own, owner record queues (depth 2), one shared own_ins
-       register (depth 1), both fence rounds, and a core reset at any time
-       followed by FLUSH and FLUSH_ACK. Each owner requests, caches and
-       registers translations, holds an outstanding translation request
-       that a FENCE can mark for discard, and keeps taking records while
-       its own_ins messages wait.
+       tag {round, slot}, splitter, own_ins checked in the cycle that
+       accepts a command, per-owner counts of entered and taken FLUSHes
+       (0 to 2), the core reset's ACK filter, an entry FIFO of one place
+       whose room alone sets own_ins readiness, insert bus to every lane,
+       slice command queues of one place as lane credit, dep\_ queues
+       (depth 2), gather lanes that take each MARK and FLUSH on their own,
+       owner record queues (depth 2), both fence rounds, and core resets
+       followed by FLUSH. Owner 0 requests, caches and inserts
+       translations and holds an outstanding translation request that a
+       FENCE can mark for discard. Both owners take every record, FLUSH
+       included, while their commands wait, and answer each FLUSH with its
+       own FLUSH_ACK.
+   * - rmap_messages.m, error
+     - The base configuration with 1 tracker slot, dep\_ queues and owner
+       record queues of one place, and uncorrectable slice errors. A
+       failing slice stops taking commands, sends FLUSH behind the entries
+       on its dep\_, loses its index, finishes the commands that it holds
+       as misses (a MARK leaves behind the FLUSH), and takes commands
+       again once its command queue and dep\_ are empty.
    * - rmap_pipeline.m
      - One slice: P0 command register, P1 to P5, index write forwarding for
        the three cycles after P4, the port rule, the hit buffer with its
@@ -54,20 +68,25 @@ each), as printed by the target.
      - Rules fired
      - Time
      - Result
-   * - rmap_messages
-     - 16,021,500
-     - 92,854,063
-     - 229 s
+   * - rmap_messages, base
+     - 1,866,587
+     - 10,065,000
+     - 32 s
+     - no error
+   * - rmap_messages, error
+     - 2,146,744
+     - 10,495,587
+     - 26 s
      - no error
    * - rmap_pipeline
      - 3,373,890
      - 17,764,072
-     - 188 s
+     - 274 s
      - no error
 
-The pipeline model spends most of its time in the liveness pass. The
-message model checks deadlock as an invariant and has no liveness pass,
-because that pass did not finish within the limit at 15.7 million states.
+The pipeline model spends most of its time in the liveness pass, and its
+run ends 26 s inside the limit on this machine. The message model checks deadlock as an
+invariant and has no liveness pass.
 
 3 Properties
 ============
@@ -88,14 +107,17 @@ arrives in a state that does not expect it stops the run with an error.
      - Every translation that an owner holds is in the index, or on its way
        there, or has a PATCH, POISON or FLUSH on its way back to the owner.
        An owner never receives a PATCH or POISON for a translation that it
-       does not hold, and a chain never holds two live records of one owner.
+       does not hold, other than one of an INSERT sent before the owner
+       let that translation go, and a chain never holds two live records of
+       one owner.
    * - Order
      - An owner receives a FENCE only for an active slot in the round that
-       the tracker is in, and the tracker receives an ACK only for such a
-       fence and a FLUSH_ACK only while it waits for one.
+       the tracker is in, and every ACK that passes the reset filter is for
+       such a fence. A FLUSH is taken only after it has entered the lane.
    * - Deadlock
-     - In every state with a request, a FLUSH or a message pending, some
-       step of the top, the slices or the owners can fire.
+     - In every state with a request, an unanswered FLUSH, a recovering
+       slice or a message pending, some step of the top, the slices or the
+       owners can fire.
 
 Table 4 lists the properties of the pipeline model.
 
@@ -133,24 +155,30 @@ and the specification must state them.
 
 Top and owners:
 
-1. From a core reset until an owner's FLUSH_ACK, the top discards every
-   INSERT and every ACK of that owner. ACKs from before the reset
-   otherwise reach free or reused tracker slots.
-2. A FLUSH_ACK ends the wait only when own_ins accepts it after the owner
-   has taken the FLUSH record from its lane. A FLUSH_ACK accepted earlier
-   answers an older FLUSH and is discarded.
-3. An owner takes a FLUSH record only when no FLUSH_ACK of its own is
-   waiting for own_ins. This is the only record that an owner may hold
-   back for own_ins.
-4. On FLUSH an owner drops its unsent INSERTs with its translations. Its
-   unsent ACKs stay in order.
+1. From a core reset until an owner's first answered FLUSH_ACK, the top
+   drops every ACK of that owner. ACKs from before the reset otherwise
+   reach free or reused tracker slots.
+2. The top counts for each owner the FLUSHes that entered its lane and
+   those that the owner took. A FLUSH_ACK accepted while the taken count is
+   non-zero answers one FLUSH and lowers both counts. A FLUSH_ACK accepted
+   at or before the take is dropped. INSERTs of an owner with an
+   unanswered FLUSH go to their slice as INSERT_REJECT.
+3. An owner takes every record, FLUSH included, while its commands wait
+   for own_ins, and answers each FLUSH with its own FLUSH_ACK in order.
+   At a core reset it drops its unsent FLUSH_ACKs, because a FLUSH_ACK
+   from before the reset would answer the reset's FLUSH and let an older
+   ACK through rule 1. Its unsent INSERTs and ACKs stay.
+4. On FLUSH an owner drops its unsent INSERTs with its translations. A
+   PATCH or POISON of a translation that it holds is applied even when it
+   comes from an INSERT sent before a FLUSH, and the owner then drops that
+   translation's unsent INSERT.
 5. A FENCE carries the range of its request, and the owner marks every
    outstanding translation request of that range for discard.
 6. The splitter takes one request at a time. At activation it notes how
-   many entries each insert queue holds, and the request's commands enter
-   that lane only after that many entries have left the queue.
-7. The second-round MARK is placed in all insert queues in one bus cycle,
-   so it waits until every insert queue has a free place.
+   many entries of the entry FIFO each lane is still owed, and the
+   request's commands enter that lane only after those entries.
+7. The second-round MARK enters the entry FIFO and goes to every lane in
+   one bus cycle, so it waits until every lane has credit.
 
 Slice:
 
@@ -165,13 +193,15 @@ Slice:
     and the reservations of the commands in P2 to P5 after the shift.
 13. Each set read of a WALK is admitted to P1 on its own, and the WALK
     holds P0 until its last set has entered P1.
+14. A slice that meets an uncorrectable error takes commands again only
+    after every entry on its dep\_, a MARK behind the FLUSH included, has
+    left.
 
 5 Counterexamples
 =================
 
-Each counterexample below was printed by a run of the message model on
-the way to the final version. The step lists are shortened from the
-checker's traces.
+Each counterexample below was printed by a run of the message model. The
+step lists are shortened from the checker's traces.
 
 Owner queue overflow (printed "queue overflow"):
 
@@ -181,29 +211,39 @@ Owner queue overflow (printed "queue overflow"):
 
 Fixed by rule 4.
 
-Old FLUSH_ACK after a second reset (printed "FLUSH_ACK that the top does
-not expect"):
+Old FLUSH_ACK opens the tracker early, base configuration with owners
+that keep their unsent FLUSH_ACKs across a core reset (printed "ACK for a
+free slot"):
 
-1. Core reset. Owner 1 takes FLUSH and queues FLUSH_ACK.
-2. Core reset again. Owner 1 sends the first FLUSH_ACK, which ends the
-   wait.
-3. Owner 1 takes the second FLUSH and sends a second FLUSH_ACK, which the
-   top does not expect.
-
-Ignoring the second FLUSH_ACK was tried first and led to the next
-counterexample.
-
-Old FLUSH_ACK opens the tracker early (printed "ACK for a free slot"):
-
-1. Two core resets leave an old FLUSH_ACK queued at owner 1, and both
-   waits end.
-2. A request for page 1 becomes active, and owner 1 takes its FENCE and
-   queues ACK.
-3. Core reset. Owner 1 sends the old FLUSH_ACK, which ends the new wait.
-4. Owner 1 sends the ACK, which reaches a free slot. With a new request in
+1. Two core resets. Owner 0 takes both FLUSHes and sends one FLUSH_ACK,
+   which answers the second reset's FLUSH. The other FLUSH_ACK stays
+   queued.
+2. A request becomes active in slot 0, and owner 0 takes its round-0
+   FENCE and queues ACK behind the old FLUSH_ACK.
+3. Core reset. Owner 0 takes the new FLUSH, then sends the old FLUSH_ACK,
+   which answers it and ends the ACK filter.
+4. Owner 0 sends the ACK, which reaches a free slot. With a new request in
    that slot, the ACK would count for it.
 
-Fixed by rules 2 and 3.
+Fixed by rule 3.
+
+Two FLUSHes in a lane with the entry FIFO full, error configuration with
+an owner that takes a FLUSH only when no FLUSH_ACK of its own is unsent
+(printed "invariant "no deadlock" failed"):
+
+1. Slice 1 meets an uncorrectable error. Owner 0 takes its FLUSH and
+   answers it, obtains page 0 and sends its INSERT, which waits in the
+   entry FIFO for slice 0. A request becomes active.
+2. Owner 1 takes slice 1's FLUSH and queues FLUSH_ACK. Slice 1 recovers
+   and passes the request's commands.
+3. Slice 0 meets an uncorrectable error and sends FLUSH to both lanes,
+   followed by the request's MARK. Owner 0 takes its FLUSH and the FENCE.
+4. No step can fire. The FIFO's INSERT waits for slice 0, so own_ins
+   refuses owner 1's FLUSH_ACK. Owner 1 holds slice 0's FLUSH back because
+   its FLUSH_ACK is unsent, so the MARK for owner 1 cannot leave slice 0's
+   dep\_, and slice 0 cannot end its recovery.
+
+Fixed by rule 3.
 
 ACK across a core reset, with the plan's rule that only INSERTs are
 discarded (printed "ACK for a free slot"):
@@ -226,9 +266,11 @@ was corrected, and no rule follows from it.
 Each model was run with one rule broken, from a copy in the build folder,
 and failed. Table 5 gives the break and what the checker printed. The
 first, third and fourth runs used 2 threads and the second used 4, so the
-state counts at the error vary with the thread count. The last break was
-also run through ``make model`` with the model folder pointed at the copy,
-and the target failed with ``model: seed_pipe2 FAILED``.
+state counts at the error vary with the thread count. The last
+pipeline break was also run through ``make model`` with the model folder
+pointed at the copy, and the target failed with ``model: seed_pipe2
+FAILED``. The first two message model breaks were not repeated on the
+present message model. The last two rows were run on 4 threads.
 
 .. list-table:: Table 5. Seeded errors
    :header-rows: 1
@@ -254,19 +296,39 @@ and the target failed with ``model: seed_pipe2 FAILED``.
      - No forwarding to LOOKUP and WALK reads
      - ``two lookups of one page both hit`` after 574,326 states. A WALK
        cleared page 1 and a LOOKUP of page 1 close behind it hit too.
+   * - rmap_messages, error
+     - An owner takes a FLUSH only when no FLUSH_ACK of its own is unsent
+     - ``invariant "no deadlock" failed`` after 197,326 states (section 5)
+   * - rmap_messages, base
+     - Owners keep their unsent FLUSH_ACKs across a core reset (rule 3)
+     - ``ACK for a free slot`` after 49,189 states (section 5)
 
 7 Limits of the models
 ======================
 
 The message model leaves out the range WALK (requests use lookups only),
-the FLUSH that a slice sends after an uncorrectable error, the register
-port, the request buffer, completion data and the clk_reg reset. Each
-owner caches only its own page, so a chain holds at most one record, and
-inserts into a full set or with no free record are covered by the
-pipeline model only. Queues are one or two entries deep. Deadlock is
-checked, livelock is not. These cuts were made because the first version
-with four translations, two-entry queues and a liveness pass ran past the
-limit at more than 32 million states.
+the register port, the request buffer, completion data and the clk_reg
+reset. Only owner 0 caches and inserts translations, of page 0 alone, so
+a chain holds at most one record and owner 1 only takes records and
+answers FENCEs and FLUSHes. Inserts into a full set or with no free record
+are covered by the pipeline model only. own_ins is checked in the cycle
+that accepts a command, with no pin register, and the lane credit is the
+one place of the slice command queue, so an entry in a lane at a slice
+error finishes as a miss instead of waiting for the recovery. The entry
+FIFO has one place. Deadlock is checked, livelock is not.
+
+Three bounds hold the environment. A core reset comes only while no owner
+holds more than one unsent FLUSH_ACK, a slice fails only while no slice
+recovers and no owner has two unanswered FLUSHes, and a slice error is an
+event of its own, not tied to the command that reads the bad entry. The
+index is lost at the error rather than at the end of the recovery, which
+is the same to the owners because every command after the error finishes
+as a miss.
+
+Slice errors are checked only in the error configuration, with one
+tracker slot and queues of one place. Two owners caching translations,
+and slice errors at the base configuration's size, each ran past the
+limit at more than 13 million states.
 
 The pipeline model leaves out SEC-DED, the scrub write, uncorrectable
 errors and the chain error, the result port, the skid buffer (P0 is one
@@ -298,12 +360,21 @@ more than 24 million states.
   The ACK is discarded, and a new request in the same slot completes only
   on its own ACKs.
 - Top: two core resets while an owner holds a FLUSH_ACK for the first. The
-  old FLUSH_ACK is discarded, pcie_req_ready stays low until the owner's
-  FLUSH_ACK for the second FLUSH, and INSERTs sent before it are dropped
-  and counted.
+  owner drops the old FLUSH_ACK at the second reset, pcie_req_ready stays
+  low until the owner's FLUSH_ACK for the second FLUSH, and INSERTs sent
+  before it return as POISON records and are counted.
 - Top: after a core reset, an owner delays FLUSH_ACK by many cycles while
   another owner sends INSERTs. pcie_req_ready stays low until the last
   FLUSH_ACK.
+- Top: slices a and b meet uncorrectable errors during a global WALK while
+  owners keep the entry FIFO full of INSERTs, so that every owner lane
+  holds two FLUSHes and own_ins_ready is low. Every owner takes both
+  FLUSHes, both FLUSH_ACKs of each owner are accepted, and the request
+  completes.
+- Top: an owner holds an unsent FLUSH_ACK with an ACK behind it when a
+  core reset comes. The owner drops the FLUSH_ACK at the reset and takes
+  the reset's FLUSH, the top drops the ACK, and pcie_req_ready rises only
+  after every owner has answered.
 - Slice: two back-to-back INSERTs of one page, then a LOOKUP of that page.
   One hit, and dep\_ carries both records, each exactly once.
 - Slice: INSERT of page X followed by LOOKUP of X in each of the next four

@@ -5,7 +5,7 @@
 
 MODEL_DIR       := model
 MODEL_BUILD     := build/model
-MODEL_NAMES     := rmap_messages rmap_pipeline
+MODEL_NAMES     := rmap_messages rmap_messages_error rmap_pipeline
 MODEL_THREADS   := 4
 MODEL_TIMEOUT   := 300
 RUMUR           ?= rumur
@@ -23,6 +23,20 @@ model-tool:
 
 $(MODEL_BUILD)/%.c: $(MODEL_DIR)/%.m | model-tool
 	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+
+# Slice error configuration of the message model
+$(MODEL_BUILD)/rmap_messages_error.m: $(MODEL_DIR)/rmap_messages.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  SLOTS        : 2;/  SLOTS        : 1;/' \
+	    -e 's/^  DEPQ_DEPTH   : 2;/  DEPQ_DEPTH   : 1;/' \
+	    -e 's/^  RECQ_DEPTH   : 2;/  RECQ_DEPTH   : 1;/' \
+	    -e 's/^  SLICE_ERRORS : 0;/  SLICE_ERRORS : 1;/' $< > $@.tmp
+	@test "$$(diff $< $@.tmp | grep -c '^>')" -eq 4 || \
+	  { echo "model: the error configuration did not change all four constants" >&2; exit 1; }
+	mv $@.tmp $@
+
+$(MODEL_BUILD)/rmap_messages_error.c: $(MODEL_BUILD)/rmap_messages_error.m | model-tool
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c

@@ -8,13 +8,15 @@ const
   PAGES        : 2;
   SLICES       : 2;
   SLOTS        : 2;
-  LINK_DEPTH   : 1;
-  INSQ_DEPTH   : 1;
+  ENTRY_DEPTH  : 1;
   CMDQ_DEPTH   : 1;
   DEPQ_DEPTH   : 2;
   RECQ_DEPTH   : 2;
-  OUTBOX_DEPTH : 4;
-  QUEUE_MAX    : 4;
+  OUTBOX_DEPTH : 6;
+  QUEUE_MAX    : 6;
+  FLUSH_MAX    : 2;
+  CACHERS      : 1;
+  SLICE_ERRORS : 0;
 
 type
   owner_t : 0 .. OWNERS - 1;
@@ -23,6 +25,7 @@ type
   slot_t  : scalarset(SLOTS);
   round_t : 0 .. 1;
   count_t : 0 .. QUEUE_MAX;
+  flush_t : 0 .. FLUSH_MAX;
   range_t : array [page_t] of boolean;
 
   translation_t : enum { T_NONE, T_REQUESTED, T_CACHED };
@@ -70,13 +73,13 @@ var
   outbox             : array [owner_t] of queue_t;
 
   -- top
-  own_ins            : queue_t;
-  flushing           : array [owner_t] of boolean;
-  flush_taken        : array [owner_t] of boolean;
+  flush_pending      : array [owner_t] of flush_t;
+  flush_taken        : array [owner_t] of flush_t;
+  reset_wait         : array [owner_t] of boolean;
+  entry_fifo         : queue_t;
   tracker            : array [slot_t] of slot_state_t;
   splitting          : boolean;
   split_slot         : slot_t;
-  insert_queue       : array [slice_t] of queue_t;
   command_queue      : array [slice_t] of queue_t;
   lane_marks         : array [owner_t] of array [slot_t] of array [round_t] of count_t;
   lane_taken         : array [slice_t] of array [owner_t] of boolean;
@@ -85,17 +88,18 @@ var
   -- slices
   chain              : array [page_t] of array [owner_t] of chain_t;
   dep_queue          : array [slice_t] of queue_t;
+  recovering         : array [slice_t] of boolean;
 
 function slice_of(page : page_t) : slice_t;
 begin
   return page % SLICES;
 end;
 
--- Each owner caches translations of its own page only. The two requests
--- still overlap, and a chain holds at most one record.
+-- Only owners below CACHERS cache translations, each of its own page, so
+-- a chain holds at most one record.
 function uses(owner : owner_t; page : page_t) : boolean;
 begin
-  return owner = page;
+  return owner = page & owner < CACHERS;
 end;
 
 -- ============================================================================
@@ -127,15 +131,33 @@ begin
   undefine queue.entry;
 end;
 
--- On FLUSH the owner drops its unsent INSERTs and FLUSH_ACKs, whose
--- translations are gone. ACKs stay because the tracker may still wait.
+-- The owner drops the unsent INSERTs of translations that it lets go. Its
+-- unsent ACKs and FLUSH_ACKs stay in their order.
 procedure purge(var queue : queue_t);
 var kept : queue_t;
 begin
   empty(kept);
   for i : 0 .. QUEUE_MAX - 1 do
     if i < queue.count then
-      if queue.entry[i].kind = M_ACK then
+      if queue.entry[i].kind = M_ACK | queue.entry[i].kind = M_FLUSH_ACK then
+        kept.entry[kept.count] := queue.entry[i];
+        kept.count := kept.count + 1;
+      end;
+    end;
+  end;
+  queue := kept;
+end;
+
+-- At a core reset the owner drops its unsent FLUSH_ACKs. One from before
+-- the reset would answer the reset's FLUSH and let the older ACKs behind it
+-- pass the reset's ACK filter.
+procedure drop_flush_acks(var queue : queue_t);
+var kept : queue_t;
+begin
+  empty(kept);
+  for i : 0 .. QUEUE_MAX - 1 do
+    if i < queue.count then
+      if queue.entry[i].kind != M_FLUSH_ACK then
         kept.entry[kept.count] := queue.entry[i];
         kept.count := kept.count + 1;
       end;
@@ -163,10 +185,9 @@ end;
 
 procedure orphan_records(owner : owner_t);
 begin
-  orphan_queue(own_ins, owner);
+  orphan_queue(entry_fifo, owner);
   orphan_queue(record_queue[owner], owner);
   for c : slice_t do
-    orphan_queue(insert_queue[c], owner);
     orphan_queue(command_queue[c], owner);
     orphan_queue(dep_queue[c], owner);
   end;
@@ -318,24 +339,25 @@ begin
     end;
     empty(outbox[o]);
     empty(record_queue[o]);
-    flushing[o] := false;
-    flush_taken[o] := false;
+    flush_pending[o] := 0;
+    flush_taken[o] := 0;
+    reset_wait[o] := false;
     for s : slot_t do
       for r : round_t do
         lane_marks[o][s][r] := 0;
       end;
     end;
   end;
-  empty(own_ins);
+  empty(entry_fifo);
   for s : slot_t do
     free_slot(s);
   end;
   splitting := false;
   undefine split_slot;
   for c : slice_t do
-    empty(insert_queue[c]);
     empty(command_queue[c]);
     empty(dep_queue[c]);
+    recovering[c] := false;
     for o : owner_t do
       lane_taken[c][o] := false;
     end;
@@ -363,52 +385,116 @@ begin
   return length;
 end;
 
+function entries_for(queue : queue_t; c : slice_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  for i : 0 .. QUEUE_MAX - 1 do
+    if i < queue.count then
+      if queue.entry[i].kind = M_MARK then
+        count := count + 1;
+      elsif slice_of(queue.entry[i].page) = c then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- own_ins_ready comes from room in the entry FIFO alone, so ACKs and
+-- FLUSH_ACKs are refused together with INSERTs.
 function can_send(o : owner_t) : boolean;
 begin
-  return outbox[o].count > 0 & room(own_ins, LINK_DEPTH, 1);
+  return outbox[o].count > 0 & room(entry_fifo, ENTRY_DEPTH, 1);
 end;
 
 function can_take_record(o : owner_t) : boolean;
 begin
-  return record_queue[o].count > 0
-       & (record_queue[o].entry[0].kind != M_FLUSH
-        | !exists i : 0 .. QUEUE_MAX - 1 do
-               i < outbox[o].count & outbox[o].entry[i].kind = M_FLUSH_ACK
-             endexists);
+  return record_queue[o].count > 0;
 end;
 
 function can_issue(c : slice_t) : boolean;
 begin
   return splitting
+       & !recovering[c]
        & tracker[split_slot].mark_due[c]
        & tracker[split_slot].inserts_ahead[c] = 0
        & room(command_queue[c], CMDQ_DEPTH, 1);
 end;
 
-function can_merge(c : slice_t) : boolean;
-begin
-  return insert_queue[c].count > 0 & room(command_queue[c], CMDQ_DEPTH, 1);
-end;
-
-function can_intake() : boolean;
-begin
-  return own_ins.count > 0
-       & (own_ins.entry[0].kind != M_INSERT
-        | room(insert_queue[slice_of(own_ins.entry[0].page)], INSQ_DEPTH, 1));
-end;
-
 function can_send_mark(s : slot_t) : boolean;
 begin
-  return tracker[s].active & tracker[s].mark_pending
-       & forall c : slice_t do room(insert_queue[c], INSQ_DEPTH, 1) endforall;
+  return tracker[s].active & tracker[s].mark_pending & room(entry_fifo, ENTRY_DEPTH, 1);
+end;
+
+-- The lane credit is the room in the slice's command queue
+function can_bus() : boolean;
+begin
+  if entry_fifo.count = 0 then
+    return false;
+  end;
+  if entry_fifo.entry[0].kind = M_MARK then
+    return forall c : slice_t do
+             !recovering[c] & room(command_queue[c], CMDQ_DEPTH, 1)
+           endforall;
+  end;
+  return !recovering[slice_of(entry_fifo.entry[0].page)]
+       & room(command_queue[slice_of(entry_fifo.entry[0].page)], CMDQ_DEPTH, 1);
 end;
 
 function can_execute(c : slice_t) : boolean;
+var needed : count_t;
 begin
-  return command_queue[c].count > 0
-       & (command_queue[c].entry[0].kind != M_LOOKUP
-        | room(dep_queue[c], DEPQ_DEPTH, chain_length(command_queue[c].entry[0].page)))
-       & room(dep_queue[c], DEPQ_DEPTH, 1);
+  if command_queue[c].count = 0 then
+    return false;
+  end;
+  switch command_queue[c].entry[0].kind
+  case M_LOOKUP:
+    needed := chain_length(command_queue[c].entry[0].page);
+  case M_INSERT_CMD:
+    needed := 0;
+  else
+    needed := 1;
+  end;
+  if recovering[c] & command_queue[c].entry[0].kind != M_MARK then
+    needed := 0;
+  end;
+  return room(dep_queue[c], DEPQ_DEPTH, needed);
+end;
+
+function flush_acks_queued(queue : queue_t) : count_t;
+var count : count_t;
+begin
+  count := 0;
+  for i : 0 .. QUEUE_MAX - 1 do
+    if i < queue.count then
+      if queue.entry[i].kind = M_FLUSH_ACK then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- Environment bounds. A slice fails only while no slice recovers and no
+-- owner has two unanswered FLUSHes. A core reset comes only while no owner
+-- holds more than one unsent FLUSH_ACK.
+function can_fail(c : slice_t) : boolean;
+begin
+  return SLICE_ERRORS > 0
+       & room(dep_queue[c], DEPQ_DEPTH, 1)
+       & forall x : slice_t do !recovering[x] endforall
+       & forall o : owner_t do flush_pending[o] < FLUSH_MAX endforall;
+end;
+
+function can_reset() : boolean;
+begin
+  return forall o : owner_t do flush_acks_queued(outbox[o]) <= 1 endforall;
+end;
+
+function can_recover(c : slice_t) : boolean;
+begin
+  return recovering[c] & command_queue[c].count = 0 & dep_queue[c].count = 0;
 end;
 
 function can_gather_record(c : slice_t; o : owner_t) : boolean;
@@ -426,6 +512,70 @@ begin
        & !lane_taken[c][o]
        & (lane_marks[o][dep_queue[c].entry[0].slot][dep_queue[c].entry[0].round] + 1 < SLICES
         | room(record_queue[o], RECQ_DEPTH, 1));
+end;
+
+function can_gather_flush(c : slice_t; o : owner_t) : boolean;
+begin
+  return dep_queue[c].count > 0
+       & dep_queue[c].entry[0].kind = M_FLUSH
+       & !lane_taken[c][o]
+       & room(record_queue[o], RECQ_DEPTH, 1);
+end;
+
+-- ============================================================================
+-- Owner command intake
+-- ============================================================================
+
+-- own_ins is checked in the cycle that accepts a command, against the
+-- requests active then and the FLUSHes taken before.
+procedure intake(command : message_t);
+var message : message_t;
+var owner : owner_t;
+begin
+  message := command;
+  owner := message.owner;
+  switch message.kind
+  case M_INSERT:
+    if flush_pending[owner] > 0 | covered(message.page) then
+      message.kind := M_REJECT;
+    else
+      message.kind := M_INSERT_CMD;
+    end;
+    push(entry_fifo, ENTRY_DEPTH, message);
+  case M_ACK:
+    if !reset_wait[owner] then
+      if !tracker[message.slot].active then
+        error "ACK for a free slot";
+      end;
+      if tracker[message.slot].round != message.round | tracker[message.slot].acked[owner] then
+        error "ACK that the tracker does not expect";
+      end;
+      tracker[message.slot].acked[owner] := true;
+      if forall x : owner_t do tracker[message.slot].acked[x] endforall then
+        if message.round = 0 then
+          tracker[message.slot].round := 1;
+          tracker[message.slot].mark_pending := true;
+          for x : owner_t do
+            tracker[message.slot].acked[x] := false;
+          end;
+        else
+          if !owners_clear(message.slot) then
+            error "completion leaves while an owner may use a translation of its range";
+          end;
+          free_slot(message.slot);
+        end;
+      end;
+    end;
+  case M_FLUSH_ACK:
+    -- A FLUSH_ACK with no FLUSH taken is dropped and counted
+    if flush_taken[owner] > 0 then
+      flush_taken[owner] := flush_taken[owner] - 1;
+      flush_pending[owner] := flush_pending[owner] - 1;
+      reset_wait[owner] := false;
+    end;
+  else
+    error "own_ins holds a message that is not an owner command";
+  end;
 end;
 
 -- ============================================================================
@@ -459,22 +609,16 @@ endruleset;
 
 ruleset o : owner_t do
 
-  -- The intake marks a FLUSH_ACK that it accepts before the owner has
-  -- taken the FLUSH record. Such a FLUSH_ACK answers an earlier FLUSH.
   rule "owner sends on own_ins"
     can_send(o)
   ==>
   begin
-    push(own_ins, LINK_DEPTH, outbox[o].entry[0]);
-    if outbox[o].entry[0].kind = M_FLUSH_ACK then
-      own_ins.entry[own_ins.count - 1].orphan := flushing[o] & !flush_taken[o];
-    end;
+    intake(outbox[o].entry[0]);
     pop(outbox[o]);
   end;
 
-  -- The owner never waits for own_ins before taking a record.
-  -- The owner takes a FLUSH only when no FLUSH_ACK of its own is still
-  -- waiting for own_ins, so that an old FLUSH_ACK cannot pass for the new one.
+  -- The owner takes every record, FLUSH included, while its commands wait
+  -- for own_ins. Each FLUSH gets its own FLUSH_ACK behind any unsent one.
   rule "owner takes record"
     can_take_record(o)
   ==>
@@ -486,6 +630,10 @@ ruleset o : owner_t do
     case M_PATCH, M_POISON:
       if translation[o][taken.page] = T_CACHED then
         forget(o, taken.page);
+        if taken.orphan then
+          purge(outbox[o]);
+          orphan_records(o);
+        end;
       elsif !taken.orphan then
         error "record for a translation that the owner does not hold";
       end;
@@ -503,7 +651,8 @@ ruleset o : owner_t do
       end;
       push(outbox[o], OUTBOX_DEPTH, tag_message(M_ACK, o, taken.slot, taken.round));
     case M_FLUSH:
-      flush_taken[o] := true;
+      assert flush_taken[o] < flush_pending[o] "FLUSH taken that did not enter the lane";
+      flush_taken[o] := flush_taken[o] + 1;
       for p : page_t do
         if translation[o][p] = T_CACHED then
           forget(o, p);
@@ -528,7 +677,7 @@ ruleset s : slot_t; low : boolean; high : boolean do
 
   rule "splitter takes request"
     !tracker[s].active & !splitting & (low | high)
-    & forall o : owner_t do !flushing[o] endforall
+    & forall o : owner_t do !reset_wait[o] endforall
   ==>
   begin
     tracker[s].active := true;
@@ -544,7 +693,7 @@ ruleset s : slot_t; low : boolean; high : boolean do
     end;
     for c : slice_t do
       tracker[s].mark_due[c] := true;
-      tracker[s].inserts_ahead[c] := insert_queue[c].count;
+      tracker[s].inserts_ahead[c] := entries_for(entry_fifo, c);
     end;
     for o : owner_t do
       for p : page_t do
@@ -589,82 +738,11 @@ ruleset c : slice_t do
     end;
   end;
 
-  rule "lane takes from insert queue"
-
-    can_merge(c)
-  ==>
-  begin
-    push(command_queue[c], CMDQ_DEPTH, insert_queue[c].entry[0]);
-    pop(insert_queue[c]);
-    if splitting then
-      if tracker[split_slot].inserts_ahead[c] > 0 then
-        tracker[split_slot].inserts_ahead[c] := tracker[split_slot].inserts_ahead[c] - 1;
-      end;
-    end;
-  end;
-
 endruleset;
 
 -- ============================================================================
--- Owner command intake
+-- Second-round MARK and insert bus
 -- ============================================================================
-
-rule "intake takes from own_ins"
-
-  can_intake()
-==>
-var message : message_t;
-var owner : owner_t;
-begin
-  message := own_ins.entry[0];
-  owner := message.owner;
-  pop(own_ins);
-  switch message.kind
-  case M_INSERT:
-    if !flushing[owner] then
-      if covered(message.page) then
-        message.kind := M_REJECT;
-      else
-        message.kind := M_INSERT_CMD;
-      end;
-      push(insert_queue[slice_of(message.page)], INSQ_DEPTH, message);
-    end;
-  case M_ACK:
-    if !flushing[owner] then
-      if !tracker[message.slot].active then
-        error "ACK for a free slot";
-      end;
-      if tracker[message.slot].round != message.round | tracker[message.slot].acked[owner] then
-        error "ACK that the tracker does not expect";
-      end;
-      tracker[message.slot].acked[owner] := true;
-      if forall x : owner_t do tracker[message.slot].acked[x] endforall then
-        if message.round = 0 then
-          tracker[message.slot].round := 1;
-          tracker[message.slot].mark_pending := true;
-          for x : owner_t do
-            tracker[message.slot].acked[x] := false;
-          end;
-        else
-          if !owners_clear(message.slot) then
-            error "completion leaves while an owner may use a translation of its range";
-          end;
-          free_slot(message.slot);
-        end;
-      end;
-    end;
-  case M_FLUSH_ACK:
-    if !flushing[owner] then
-      error "FLUSH_ACK that the top does not expect";
-    end;
-    if !message.orphan then
-      flushing[owner] := false;
-      flush_taken[owner] := false;
-    end;
-  else
-    error "own_ins holds a message that is not an owner command";
-  end;
-end;
 
 -- The second-round MARK uses the insert bus, so it lands behind every
 -- insert that was accepted before it.
@@ -673,12 +751,38 @@ ruleset s : slot_t do
     can_send_mark(s)
   ==>
   begin
-    for c : slice_t do
-      push(insert_queue[c], INSQ_DEPTH, mark_message(s, 1));
-    end;
+    push(entry_fifo, ENTRY_DEPTH, mark_message(s, 1));
     tracker[s].mark_pending := false;
   end;
 endruleset;
+
+-- A MARK entry goes to every lane in one bus cycle
+rule "insert bus sends entry"
+  can_bus()
+==>
+var head : message_t;
+var lanes : array [slice_t] of boolean;
+begin
+  head := entry_fifo.entry[0];
+  pop(entry_fifo);
+  for c : slice_t do
+    if head.kind = M_MARK then
+      lanes[c] := true;
+    else
+      lanes[c] := slice_of(head.page) = c;
+    end;
+  end;
+  for c : slice_t do
+    if lanes[c] then
+      push(command_queue[c], CMDQ_DEPTH, head);
+      if splitting then
+        if tracker[split_slot].inserts_ahead[c] > 0 then
+          tracker[split_slot].inserts_ahead[c] := tracker[split_slot].inserts_ahead[c] - 1;
+        end;
+      end;
+    end;
+  end;
+end;
 
 -- ============================================================================
 -- Slices
@@ -686,42 +790,73 @@ endruleset;
 
 ruleset c : slice_t do
 
+  -- A recovering slice finishes the commands that it accepted before the
+  -- error as misses. Only a MARK leaves, behind the FLUSH.
   rule "slice executes command"
-
     can_execute(c)
   ==>
   var command : message_t;
   begin
     command := command_queue[c].entry[0];
     pop(command_queue[c]);
-    switch command.kind
-    case M_LOOKUP:
-      for o : owner_t do
-        if chain[command.page][o] != K_EMPTY then
-          push(dep_queue[c], DEPQ_DEPTH, owner_message(M_PATCH, o, command.page));
-          dep_queue[c].entry[dep_queue[c].count - 1].orphan := (chain[command.page][o] = K_ORPHAN);
-          chain[command.page][o] := K_EMPTY;
-        end;
+    if recovering[c] then
+      if command.kind = M_MARK then
+        push(dep_queue[c], DEPQ_DEPTH, command);
       end;
-    case M_INSERT_CMD:
-      if command.orphan then
-        if chain[command.page][command.owner] = K_EMPTY then
-          chain[command.page][command.owner] := K_ORPHAN;
-        end;
-      else
-        if chain[command.page][command.owner] = K_LIVE then
-          error "second live record of one owner in a chain";
-        end;
-        chain[command.page][command.owner] := K_LIVE;
-      end;
-    case M_REJECT:
-      push(dep_queue[c], DEPQ_DEPTH, owner_message(M_POISON, command.owner, command.page));
-      dep_queue[c].entry[dep_queue[c].count - 1].orphan := command.orphan;
-    case M_MARK:
-      push(dep_queue[c], DEPQ_DEPTH, command);
     else
-      error "slice command queue holds a message that is not a command";
+      switch command.kind
+      case M_LOOKUP:
+        for o : owner_t do
+          if chain[command.page][o] != K_EMPTY then
+            push(dep_queue[c], DEPQ_DEPTH, owner_message(M_PATCH, o, command.page));
+            dep_queue[c].entry[dep_queue[c].count - 1].orphan := (chain[command.page][o] = K_ORPHAN);
+            chain[command.page][o] := K_EMPTY;
+          end;
+        end;
+      case M_INSERT_CMD:
+        if command.orphan then
+          if chain[command.page][command.owner] = K_EMPTY then
+            chain[command.page][command.owner] := K_ORPHAN;
+          end;
+        else
+          if chain[command.page][command.owner] = K_LIVE then
+            error "second live record of one owner in a chain";
+          end;
+          chain[command.page][command.owner] := K_LIVE;
+        end;
+      case M_REJECT:
+        push(dep_queue[c], DEPQ_DEPTH, owner_message(M_POISON, command.owner, command.page));
+        dep_queue[c].entry[dep_queue[c].count - 1].orphan := command.orphan;
+      case M_MARK:
+        push(dep_queue[c], DEPQ_DEPTH, command);
+      else
+        error "slice command queue holds a message that is not a command";
+      end;
     end;
+  end;
+
+  -- The slice stops taking commands, sends FLUSH behind the entries already
+  -- on dep_ and loses its index.
+  rule "slice meets uncorrectable error"
+    can_fail(c)
+  ==>
+  begin
+    recovering[c] := true;
+    push(dep_queue[c], DEPQ_DEPTH, flush_message());
+    for p : page_t do
+      if slice_of(p) = c then
+        for o : owner_t do
+          chain[p][o] := K_EMPTY;
+        end;
+      end;
+    end;
+  end;
+
+  rule "slice ends recovery"
+    can_recover(c)
+  ==>
+  begin
+    recovering[c] := false;
   end;
 
 endruleset;
@@ -733,7 +868,6 @@ endruleset;
 ruleset c : slice_t; o : owner_t do
 
   rule "lane takes record"
-
     can_gather_record(c, o)
   ==>
   begin
@@ -763,16 +897,33 @@ ruleset c : slice_t; o : owner_t do
     end;
   end;
 
+  -- Each lane takes a FLUSH on its own, and the intake counts it there
+  rule "lane takes FLUSH"
+    can_gather_flush(c, o)
+  ==>
+  begin
+    lane_taken[c][o] := true;
+    push(record_queue[o], RECQ_DEPTH, dep_queue[c].entry[0]);
+    assert flush_pending[o] < FLUSH_MAX "FLUSH count overflow";
+    flush_pending[o] := flush_pending[o] + 1;
+    if forall x : owner_t do lane_taken[c][x] endforall then
+      for x : owner_t do
+        lane_taken[c][x] := false;
+      end;
+      pop(dep_queue[c]);
+    end;
+  end;
+
 endruleset;
 
 -- ============================================================================
 -- Core reset
 -- ============================================================================
 
--- Owners are not reset. Their outboxes and the translations they hold
--- survive, so every owner is sent FLUSH.
+-- Owners are not reset. The translations they hold and their unsent
+-- INSERTs and ACKs survive, so every owner is sent FLUSH.
 rule "core reset"
-  true
+  can_reset()
 ==>
 begin
   for s : slot_t do
@@ -780,11 +931,11 @@ begin
   end;
   splitting := false;
   undefine split_slot;
-  empty(own_ins);
+  empty(entry_fifo);
   for c : slice_t do
-    empty(insert_queue[c]);
     empty(command_queue[c]);
     empty(dep_queue[c]);
+    recovering[c] := false;
     for o : owner_t do
       lane_taken[c][o] := false;
     end;
@@ -801,9 +952,11 @@ begin
         lane_marks[o][s][r] := 0;
       end;
     end;
+    drop_flush_acks(outbox[o]);
     push(record_queue[o], RECQ_DEPTH, flush_message());
-    flushing[o] := true;
-    flush_taken[o] := false;
+    flush_pending[o] := 1;
+    flush_taken[o] := 0;
+    reset_wait[o] := true;
   end;
 end;
 
@@ -834,13 +987,13 @@ function tracked(o : owner_t; p : page_t) : boolean;
 begin
   return chain[p][o] = K_LIVE
     | queued(outbox[o], M_INSERT, o, p)
-    | queued(own_ins, M_INSERT, o, p)
-    | queued(insert_queue[slice_of(p)], M_INSERT_CMD, o, p)
-    | queued(insert_queue[slice_of(p)], M_REJECT, o, p)
+    | queued(entry_fifo, M_INSERT_CMD, o, p)
+    | queued(entry_fifo, M_REJECT, o, p)
     | queued(command_queue[slice_of(p)], M_INSERT_CMD, o, p)
     | queued(command_queue[slice_of(p)], M_REJECT, o, p)
     | queued(dep_queue[slice_of(p)], M_PATCH, o, p)
     | queued(dep_queue[slice_of(p)], M_POISON, o, p)
+    | (exists c : slice_t do queued(dep_queue[c], M_FLUSH, o, p) endexists)
     | queued(record_queue[o], M_PATCH, o, p)
     | queued(record_queue[o], M_POISON, o, p)
     | queued(record_queue[o], M_FLUSH, o, p);
@@ -857,24 +1010,28 @@ invariant "every cached translation is indexed or has a record on its way"
 -- which no step of the top, the slices or the owners can fire.
 function pending() : boolean;
 begin
-  return own_ins.count > 0 | splitting
+  return entry_fifo.count > 0 | splitting
        | exists s : slot_t do tracker[s].active endexists
        | exists o : owner_t do
-           flushing[o] | outbox[o].count > 0 | record_queue[o].count > 0
+           reset_wait[o] | flush_pending[o] > 0
+           | outbox[o].count > 0 | record_queue[o].count > 0
          endexists
        | exists c : slice_t do
-           insert_queue[c].count > 0 | command_queue[c].count > 0 | dep_queue[c].count > 0
+           recovering[c]
+           | command_queue[c].count > 0 | dep_queue[c].count > 0
          endexists;
 end;
 
 function can_move() : boolean;
 begin
-  return can_intake()
+  return can_bus()
        | exists o : owner_t do can_send(o) | can_take_record(o) endexists
        | exists s : slot_t do can_send_mark(s) endexists
        | exists c : slice_t do
-           can_issue(c) | can_merge(c) | can_execute(c)
-           | exists o : owner_t do can_gather_record(c, o) | can_gather_mark(c, o) endexists
+           can_issue(c) | can_execute(c) | can_recover(c)
+           | exists o : owner_t do
+               can_gather_record(c, o) | can_gather_mark(c, o) | can_gather_flush(c, o)
+             endexists
          endexists;
 end;
 

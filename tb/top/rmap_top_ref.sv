@@ -211,8 +211,10 @@ package rmap_top_ref_pkg;
     int         flush_expected[OWNERS];
     int         flush_taken[OWNERS];
     bit         reset_flush[OWNERS];
-    int         error_slice;
-    bit         error_armed;
+    bit [3:0]   error_slices;
+    int         errors_armed;
+    int         errors_seen;
+    int         error_flushes[OWNERS];
 
     // request intake
     bit         have_header;
@@ -226,8 +228,8 @@ package rmap_top_ref_pkg;
     longint     count_lo[16];
     longint     count_hi[16];
     bit [31:0]  err_log;
-    bit         err_log_maybe;
-    bit [31:0]  err_log_next;
+    bit [31:0]  err_log_events[$];
+    bit [31:0]  err_log_others[$];
     longint     irq_changed;
     bit         irq_unsure;
     bit         trace_on;
@@ -276,8 +278,9 @@ package rmap_top_ref_pkg;
         reset_flush[k]    = 1;
         for (int j = 0; j < SLICES; j++) chain_valid[k][j] = 0;
       end
-      error_armed   = 0;
-      error_slice   = -1;
+      error_slices  = '0;
+      errors_armed  = 0;
+      errors_seen   = 0;
       last_done       = -1;
       last_done_cycle = -1;
       have_header   = 0;
@@ -286,8 +289,8 @@ package rmap_top_ref_pkg;
       irq_mask      = '0;
       err_inject    = '0;
       err_log       = '0;
-      err_log_maybe = 0;
-      err_log_next  = '0;
+      err_log_events.delete();
+      err_log_others.delete();
       irq_changed   = cycle;
       for (int a = 0; a < 16; a++) begin
         count_lo[a] = 0;
@@ -414,7 +417,7 @@ package rmap_top_ref_pkg;
       dep.set        = set_of(dep.page, dep.pasid);
       dep.accepted   = cycle;
 
-      if (error_armed && dep.slice == error_slice) dep.maybe_lost = 1;
+      if (errors_seen < errors_armed && error_slices[dep.slice]) dep.maybe_lost = 1;
 
       // an owner with an unanswered FLUSH has its INSERTs returned
       if (reset_flush[owner] || flush_taken[owner] > 0) dep.must_reject = 1;
@@ -780,7 +783,10 @@ package rmap_top_ref_pkg;
       end
       flush_expected[lane]--;
       flush_taken[lane]++;
-      if (error_armed) confirm_uncorrectable();
+      if (errors_seen < errors_armed) begin
+        error_flushes[lane]++;
+        if (error_flushes[lane] > errors_seen) confirm_uncorrectable();
+      end
     endfunction
 
     // -------------------------------------------------------------------------
@@ -926,24 +932,41 @@ package rmap_top_ref_pkg;
       set_irq(IRQ_CORRECTED, 1);
     endfunction
 
+    // Each armed event sends one FLUSH into every lane, so the lane that has
+    // taken the most FLUSHes since arming tells how many events have occurred.
     function void arm_uncorrectable(int slice);
-      error_armed = 1;
-      error_slice = slice;
+      if (errors_seen == errors_armed) begin
+        errors_armed = 0;
+        errors_seen  = 0;
+        for (int k = 0; k < OWNERS; k++) error_flushes[k] = 0;
+        err_log_events.delete();
+      end
+      errors_armed++;
+      error_slices[slice] = 1;
       foreach (deps[i]) if (deps[i].slice == slice) deps[i].maybe_lost = 1;
       for (int k = 0; k < OWNERS; k++) flush_expected[k]++;
       count(ADDR_UNCORRECTABLE, 0, 1);
       set_irq(IRQ_UNCORRECTABLE, 0);
-      err_log_maybe = 1;
-      err_log_next  = {1'b1, 29'd0, 2'(slice)};
+      err_log_events.push_back({1'b1, 29'd0, 2'(slice)});
     endfunction
 
+    // Events of one episode may be logged in either order.
     function void confirm_uncorrectable();
-      if (!error_armed) return;
-      error_armed   = 0;
+      errors_seen++;
       count(ADDR_UNCORRECTABLE, 1, 0);
       set_irq(IRQ_UNCORRECTABLE, 1);
-      err_log       = err_log_next;
-      err_log_maybe = 0;
+      if (errors_seen < errors_armed) return;
+      err_log = err_log_events[0];
+      err_log_others.delete();
+      if (err_log_events.size() > 1) err_log_others = err_log_events;
+      err_log_events.delete();
+    endfunction
+
+    function bit err_log_allowed(bit [31:0] value);
+      if (value == err_log) return 1;
+      foreach (err_log_others[i]) if (value == err_log_others[i]) return 1;
+      foreach (err_log_events[i]) if (value == err_log_events[i]) return 1;
+      return 0;
     endfunction
 
     // The command that meets the error finishes as a miss, and recovery then
@@ -955,7 +978,7 @@ package rmap_top_ref_pkg;
 
     // Inserts into the failed slice keep the maybe-lost mark until recovery.
     function void error_recovered();
-      error_slice = -1;
+      error_slices = '0;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -978,8 +1001,8 @@ package rmap_top_ref_pkg;
           count_hi[addr] = 0;
         end
         ADDR_ERR_LOG: begin
-          err_log       = '0;
-          err_log_maybe = 0;
+          err_log = '0;
+          err_log_others.delete();
         end
         ADDR_ERR_INJECT: err_inject = {data[7:4], 1'b0, data[2:0]};
         default: ;
@@ -1023,14 +1046,10 @@ package rmap_top_ref_pkg;
             count_hi[addr] = value;
           end
         end
-        ADDR_ERR_LOG: begin
-          if (err_log_maybe) begin
-            if (value != err_log && value != err_log_next)
-              fail($sformatf("ERR_LOG reads %08h, expected %08h or %08h", value, err_log, err_log_next));
-          end else if (value != err_log) begin
-            fail($sformatf("ERR_LOG reads %08h, expected %08h", value, err_log));
-          end
-        end
+        ADDR_ERR_LOG:
+          if (!err_log_allowed(value))
+            fail($sformatf("ERR_LOG reads %08h, expected %08h or a slice of an uncorrectable event",
+                           value, err_log));
         ADDR_ERR_INJECT:
           if (value != {24'd0, err_inject})
             fail($sformatf("ERR_INJECT reads %08h, expected %08h", value, {24'd0, err_inject}));

@@ -32,9 +32,7 @@ module rmap_top_tb;
   wire  [79:0]  own0_rec_data;
   wire  [79:0]  own1_rec_data;
   wire  [79:0]  own2_rec_data;
-  wire  [2:0]   rec_ready;
-  logic [2:0]   rec_ready_drive;
-  logic [2:0]   flush_ack_unsent;
+  logic [2:0]   rec_ready;
 
   logic         own_ins_valid;
   wire          own_ins_ready;
@@ -95,11 +93,6 @@ module rmap_top_tb;
   assign rec_data[0] = own0_rec_data;
   assign rec_data[1] = own1_rec_data;
   assign rec_data[2] = own2_rec_data;
-
-  // An owner holds back a FLUSH while its answer to an earlier one is unsent.
-  for (genvar k = 0; k < OWNERS; k++) begin : g_ready
-    assign rec_ready[k] = rec_ready_drive[k] && !(rec_data[k][1:0] == 2'd3 && flush_ack_unsent[k]);
-  end
 
   // ===========================================================================
   // Run settings and random numbers
@@ -318,13 +311,14 @@ module rmap_top_tb;
   int          discarded;
   command_t    commands[$];
   command_t    held[$];
-  bit          flush_open [OWNERS];
+  int          flush_acks_unsent [OWNERS];
 
   int          link_owner;
-  bit [95:0]   link_data;
   int          link_last;
   int          link_policy;
   int          ready_per_mille [OWNERS];
+  int          ready_after_wait[OWNERS];
+  int          send_waited     [OWNERS];
   longint      send_pause      [OWNERS];
   int          xlat_per_mille  [OWNERS];
   int          xlat_latency_max;
@@ -415,10 +409,7 @@ module rmap_top_tb;
   function automatic void owner_random_translation(int owner);
     int        place;
     bit [35:0] page;
-    int        queued;
-    queued = 0;
-    foreach (commands[i]) if (commands[i].owner == owner) queued++;
-    if (queued >= 24) return;
+    if (owner_queued(owner) >= 24) return;
     place = pick(0, places_used - 1);
     page  = pool_page();
     void'(translate(owner, place, page, pasid_of(page), pick(1, xlat_latency_max)));
@@ -431,22 +422,28 @@ module rmap_top_tb;
       if (entry.ready > cycle) continue;
       lookups.delete(i);
       place_busy[entry.owner][entry.place] = 0;
-      if (entry.poison || flush_open[entry.owner]) begin
+      if (entry.poison || flush_acks_unsent[entry.owner] > 0) begin
         discarded++;
         continue;
       end
-      cache_valid[entry.owner][entry.place] = 1;
-      cache_page [entry.owner][entry.place] = entry.page;
-      cache_pasid[entry.owner][entry.place] = entry.pasid;
-      cache_issue[entry.owner][entry.place] = entry.issue;
-      push_command(entry.owner,
-                   insert_command(entry.owner, insert_kind(entry.owner, entry.place, entry.page),
-                                  entry.place, entry.page, entry.pasid), 0);
+      keep_translation(entry.owner, entry.place, entry.page, entry.pasid, entry.issue,
+                       insert_kind(entry.owner, entry.place, entry.page));
     end
   endfunction
 
-  // Rules of the owners: apply in order, poison covered lookups on a FENCE,
-  // ACK behind every INSERT already queued, drop everything on a FLUSH.
+  // The owner holds the translation in the place and queues its INSERT.
+  function automatic void keep_translation(int owner, int place, bit [35:0] page, bit [19:0] pasid,
+                                           longint issue, bit kind);
+    cache_valid[owner][place] = 1;
+    cache_page [owner][place] = page;
+    cache_pasid[owner][place] = pasid;
+    cache_issue[owner][place] = issue;
+    push_command(owner, insert_command(owner, kind, place, page, pasid), 0);
+  endfunction
+
+  // Rules of the owners: take every record, apply in order, poison covered
+  // lookups on a FENCE, ACK behind every INSERT already queued, drop
+  // everything on a FLUSH and answer each FLUSH with its own FLUSH_ACK.
   function automatic void owner_apply(int owner, bit [79:0] data);
     int        place;
     range_t    range;
@@ -486,7 +483,7 @@ module rmap_top_tb;
           page = pool_page();
           push_command(owner, insert_command(owner, 1'b0, pick(0, PLACES - 1), page, pasid_of(page)), 0);
         end
-        flush_open[owner] = 1;
+        flush_acks_unsent[owner]++;
         push_command(owner, short_command(CMD_FLUSH_ACK, owner, 4'd0), flush_ack_delay[owner]);
       end
     endcase
@@ -525,13 +522,11 @@ module rmap_top_tb;
                        id, range_text(range), lookups[i].owner, lookups[i].page, lookups[i].issue));
   endfunction
 
-  function automatic bit [2:0] flush_acks_unsent();
-    bit [2:0] unsent;
-    unsent = '0;
-    foreach (commands[i]) if (commands[i].data[1:0] == 2'(CMD_FLUSH_ACK)) unsent[commands[i].owner] = 1;
-    foreach (held[i]) if (held[i].data[1:0] == 2'(CMD_FLUSH_ACK)) unsent[held[i].owner] = 1;
-    if (link_owner >= 0 && link_data[1:0] == 2'(CMD_FLUSH_ACK)) unsent[link_owner] = 1;
-    return unsent;
+  function automatic int owner_queued(int owner);
+    int total;
+    total = 0;
+    foreach (commands[i]) if (commands[i].owner == owner) total++;
+    return total;
   endfunction
 
   function automatic int owners_busy();
@@ -575,6 +570,7 @@ module rmap_top_tb;
   bit          cpl_hold;
   bit [127:0]  cpl_hold_data;
   bit          pcie_ready_seen;
+  longint      last_transfer;
 
   always @(core_sample) begin
     cycle++;
@@ -602,12 +598,30 @@ module rmap_top_tb;
     end else if (started) begin
       core_monitor();
     end
+    if (started && !rst_core_n) owners_drop_flush_acks();
     if (model.errors > 50) finish_run();
   end
+
+  // Owners drop their unsent FLUSH_ACKs while the core reset is asserted
+  function automatic void owners_drop_flush_acks();
+    for (int i = commands.size() - 1; i >= 0; i--)
+      if (commands[i].data[1:0] == 2'(CMD_FLUSH_ACK)) commands.delete(i);
+    for (int i = held.size() - 1; i >= 0; i--)
+      if (held[i].data[1:0] == 2'(CMD_FLUSH_ACK)) held.delete(i);
+    if (link_owner >= 0 && own_ins_data[1:0] == 2'(CMD_FLUSH_ACK)) begin
+      link_owner    = -1;
+      own_ins_valid = 1'b0;
+    end
+    for (int k = 0; k < OWNERS; k++) flush_acks_unsent[k] = 0;
+  endfunction
 
   always @(core_drive_slot) if (started) core_drive();
 
   function automatic void core_monitor();
+    if ((rec_valid & rec_ready) != 0 || own_ins_valid && own_ins_ready ||
+        pcie_req_valid && pcie_req_ready || pcie_cpl_valid && pcie_cpl_ready)
+      last_transfer = cycle;
+
     if (pcie_req_ready && model.flush_pending())
       fail("pcie_req_ready high before every owner answered the FLUSH after reset");
 
@@ -648,7 +662,9 @@ module rmap_top_tb;
     if (own_ins_valid && own_ins_ready) begin
       model.on_command(own_ins_data);
       if (own_ins_data[1:0] == 2'(CMD_INSERT)) inserts_sent++;
-      if (own_ins_data[1:0] == 2'(CMD_FLUSH_ACK) && link_owner >= 0) flush_open[link_owner] = 0;
+      if (own_ins_data[1:0] == 2'(CMD_FLUSH_ACK) && link_owner >= 0 && flush_acks_unsent[link_owner] > 0)
+        flush_acks_unsent[link_owner]--;
+      if (link_owner >= 0) send_waited[link_owner] = 0;
       link_owner = -1;
     end
 
@@ -688,8 +704,7 @@ module rmap_top_tb;
         if (cycle < send_pause[k]) continue;
         foreach (commands[i])
           if (commands[i].owner == k) begin
-            own_ins_data  = commands[i].data;
-            link_data     = commands[i].data;
+            own_ins_data = commands[i].data;
             commands.delete(i);
             link_owner = k;
             link_last  = k;
@@ -699,8 +714,13 @@ module rmap_top_tb;
     end
     own_ins_valid = (link_owner >= 0);
 
-    for (int k = 0; k < OWNERS; k++) rec_ready_drive[k] = chance(ready_per_mille[k]);
-    flush_ack_unsent = flush_acks_unsent();
+    // A slow owner still takes a record once a command has waited long
+    for (int k = 0; k < OWNERS; k++) begin
+      if (link_owner == k || owner_queued(k) > 0) send_waited[k]++;
+      else                                       send_waited[k] = 0;
+      rec_ready[k] = chance(ready_per_mille[k]);
+      if (ready_after_wait[k] > 0 && send_waited[k] >= ready_after_wait[k]) rec_ready[k] = 1'b1;
+    end
     pcie_cpl_ready = chance(cpl_ready_per_mille);
 
     // request beats
@@ -1046,8 +1066,7 @@ module rmap_top_tb;
     pcie_req_data  = '0;
     pcie_req_last  = 1'b0;
     pcie_cpl_ready = 1'b0;
-    rec_ready_drive  = '0;
-    flush_ack_unsent = '0;
+    rec_ready      = '0;
     own_ins_valid  = 1'b0;
     own_ins_data   = '0;
     reg_req        = 1'b0;
@@ -1066,6 +1085,7 @@ module rmap_top_tb;
     core_reset_cycle      = 0;
     reg_release_cycle     = 0;
     finishing             = 0;
+    last_transfer         = 0;
     beat_out              = 0;
     header_taken          = 0;
     request_serial        = 0;
@@ -1110,7 +1130,9 @@ module rmap_top_tb;
       junk_after_flush[k]  = 0;
       owner_order_delay[k] = 0;
       send_pause[k]        = 0;
-      flush_open[k]        = 0;
+      flush_acks_unsent[k] = 0;
+      ready_after_wait[k]  = 0;
+      send_waited[k]       = 0;
       records_taken[k]     = 0;
       fences_taken[k]      = 0;
       flushes_taken[k]     = 0;
@@ -1148,15 +1170,16 @@ module rmap_top_tb;
     wait_core_ready();
 
     case (test)
-      "workload":  test_workload();
-      "race":      test_race();
-      "overlap":   test_overlap();
-      "owners":    test_owners();
-      "walk":      test_walk();
-      "flush":     test_flush();
-      "registers": test_registers();
-      "resets":    test_resets();
-      default:     fail($sformatf("unknown test %s", test));
+      "workload":    test_workload();
+      "race":        test_race();
+      "overlap":     test_overlap();
+      "owners":      test_owners();
+      "walk":        test_walk();
+      "flush":       test_flush();
+      "two_flushes": test_two_flushes();
+      "registers":   test_registers();
+      "resets":      test_resets();
+      default:       fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
   end

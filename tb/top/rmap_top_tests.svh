@@ -442,7 +442,7 @@
   endtask
 
   // ===========================================================================
-  // flush: core reset in traffic, then an uncorrectable error
+  // flush: core resets in traffic, uncorrectable errors, then two_flushes
   // ===========================================================================
 
   // For an index entry, the request looks up a clean neighbour in the same
@@ -558,6 +558,181 @@
     mix_on(40, 20);
     wait_cycles(1500);
     drain_and_check();
+
+    // two slices flush while owner commands wait for own_ins
+    test_two_flushes();
+  endtask
+
+  // ===========================================================================
+  // two_flushes: FLUSHes of two slices while owner commands wait for own_ins
+  // ===========================================================================
+
+  localparam int STALL_CYCLES   = 2000;
+  localparam int FLUSH_ATTEMPTS = 4;
+
+  int          damaged_set  [SLICES];
+  int          stream_place [OWNERS];
+
+  // Besides the tag, the set hash reads page bits 9:2 and the slice hash
+  // bits 1:0 alone, so each can be set on its own.
+  function automatic bit [35:0] page_at(int slice, int set, bit [19:0] pasid, bit [25:0] tag);
+    bit [35:0] page;
+    page      = {tag, 10'd0};
+    page[9:2] = 8'(set) ^ 8'(set_of(page, pasid));
+    page[1:0] = 2'(slice) ^ 2'(slice_of(page, pasid));
+    return page;
+  endfunction
+
+  // Tops up the owner's queue to four INSERTs of new translations in two
+  // slices. They keep clear of the damaged sets, so that the WALK is the
+  // command that meets each damaged entry.
+  function automatic void stream_inserts(int owner, int first, int second, bit [19:0] pasid);
+    int        queued;
+    int        slice;
+    int        set;
+    bit [35:0] page;
+    queued = 0;
+    foreach (commands[i])
+      if (commands[i].owner == owner && commands[i].data[1:0] == 2'(CMD_INSERT)) queued++;
+    while (queued < 4) begin
+      slice = chance(500) ? first : second;
+      do set = pick(0, 255);
+      while (set == damaged_set[slice]);
+      page = page_at(slice, set, pasid, 26'(rand32()));
+      keep_translation(owner, stream_place[owner], page, pasid, cycle,
+                       insert_kind(owner, stream_place[owner], page));
+      stream_place[owner] = (stream_place[owner] + 1) % PLACES;
+      queued++;
+    end
+  endfunction
+
+  task automatic stall_check(input int attempt, input string step);
+    if (cycle - last_transfer <= STALL_CYCLES) return;
+    fail($sformatf("watchdog: two_flushes attempt %0d hangs %s, no transfer at any port for %0d cycles: own_ins valid %0b ready %0b (owner %0d command %0d), records offered %03b of kinds %0d %0d %0d, FLUSH_ACKs unsent %0d %0d %0d, FLUSHes taken %0d %0d %0d",
+                   attempt, step, cycle - last_transfer, own_ins_valid, own_ins_ready, link_owner,
+                   own_ins_data[1:0], rec_valid, rec_data[0][1:0], rec_data[1][1:0], rec_data[2][1:0],
+                   flush_acks_unsent[0], flush_acks_unsent[1], flush_acks_unsent[2],
+                   flushes_taken[0], flushes_taken[1], flushes_taken[2]));
+    finish_run();
+  endtask
+
+  task automatic two_flush_attempt(input int attempt);
+    int        order [SLICES];
+    int        swap;
+    int        a;
+    int        b;
+    int        c;
+    int        d;
+    int        id;
+    int        offset;
+    int        returned;
+    int        flushes_before [OWNERS];
+    int        places [2];
+    bit [35:0] page;
+    bit [35:0] fresh [2];
+
+    traffic_off();
+    core_reset_pulse(30.0);
+    wait_core_ready();
+    wait_quiet();
+
+    // slices a and b get the damaged entries, c and d owner 0's chains
+    for (int s = 0; s < SLICES; s++) order[s] = s;
+    for (int s = SLICES - 1; s > 0; s--) begin
+      swap = pick(0, s);
+      {order[s], order[swap]} = {order[swap], order[s]};
+    end
+    a = order[0];
+    b = order[1];
+    c = order[2];
+    d = order[3];
+    for (int s = 0; s < SLICES; s++) damaged_set[s] = -1;
+
+    // 900 PATCH translations of owner 0, two to a set, 450 in each slice
+    offset   = pick(0, 255);
+    returned = model.poison_records;
+    for (int n = 0; n < 900; n++) begin
+      page = page_at(n % 2 ? d : c, (n / 2 % 225 + offset) % 256, pasids[0],
+                     {2'b11, 8'(attempt), 16'(n / 2)});
+      keep_translation(0, n % PLACES, page, pasids[0], cycle, 1'b0);
+    end
+    wait_quiet();
+    if (model.poison_records != returned)
+      fail($sformatf("two_flushes: %0d of owner 0's 900 INSERTs came back", model.poison_records - returned));
+
+    // a double-bit error in one new entry each of slices a and b
+    reg_write(ADDR_ERR_INJECT, {24'd0, 4'((1 << a) | (1 << b)), 1'b0, 1'b0, 2'd2});
+    damaged_set[a] = pick(0, 255);
+    damaged_set[b] = pick(0, 255);
+    keep_translation(1, 0, page_at(a, damaged_set[a], pasids[1], 26'(rand32())), pasids[1], cycle, 1'b0);
+    keep_translation(1, 1, page_at(b, damaged_set[b], pasids[1], 26'(rand32())), pasids[1], cycle, 1'b0);
+    wait_quiet();
+    reg_write(ADDR_ERR_INJECT, 32'd0);
+    model.arm_uncorrectable(a);
+    model.arm_uncorrectable(b);
+
+    // global request of every page, so that every slice walks
+    for (int k = 0; k < OWNERS; k++) flushes_before[k] = flushes_taken[k];
+    link_policy         = 1;
+    ready_per_mille[0]  = 300;
+    ready_after_wait[0] = 12;
+    stream_place[1]     = 2;
+    stream_place[2]     = 0;
+    id = model.requests.size();
+    submit(make_range(36'd0, 36, 20'd0, 1'b1), 1'b1, 5'(attempt), 1'b1);
+
+    // owners 1 and 2 keep own_ins busy while owner 0 is slow on records
+    last_transfer = cycle;
+    repeat (3000) begin
+      stream_inserts(1, a, b, pasids[1]);
+      stream_inserts(2, c, d, pasids[2]);
+      @(posedge clk_core);
+      stall_check(attempt, "with INSERTs queued");
+    end
+    ready_per_mille[0]  = 1000;
+    ready_after_wait[0] = 0;
+    while (id >= model.requests.size() || !model.requests[id].done || beats.size() > 0 ||
+           owners_busy() > 0 || rec_valid != 0) begin
+      @(posedge clk_core);
+      stall_check(attempt, "before the completion");
+    end
+    wait_quiet();
+
+    // each owner took and answered both slices' FLUSHes
+    for (int k = 0; k < OWNERS; k++) begin
+      if (flushes_taken[k] - flushes_before[k] != 2)
+        fail($sformatf("two_flushes: owner %0d took %0d FLUSHes, expected 2", k,
+                       flushes_taken[k] - flushes_before[k]));
+      if (model.flush_taken[k] != 0 || model.flush_expected[k] != 0 || flush_acks_unsent[k] != 0)
+        fail($sformatf("two_flushes: owner %0d has a FLUSH unanswered", k));
+    end
+    model.error_recovered();
+    $display("two_flushes attempt %0d: slices a %0d b %0d c %0d d %0d, completion at cycle %0d",
+             attempt, a, b, c, d, model.requests[id].done_cycle);
+    drain_and_check();
+
+    // both recovered slices store a page and find it again
+    places[0] = stream_place[1];
+    places[1] = (stream_place[1] + 1) % PLACES;
+    fresh[0]  = page_at(a, pick(0, 255), pasids[1], 26'(rand32()));
+    fresh[1]  = page_at(b, pick(0, 255), pasids[1], 26'(rand32()));
+    for (int n = 0; n < 2; n++) keep_translation(1, places[n], fresh[n], pasids[1], cycle, 1'b0);
+    wait_quiet();
+    id = model.requests.size();
+    for (int n = 0; n < 2; n++) begin
+      if (!cache_valid[1][places[n]])
+        fail($sformatf("two_flushes: slice %0d returned an INSERT after its recovery", n == 0 ? a : b));
+      submit(make_range(fresh[n], 0, pasids[1], 1'b0), 1'b1, 5'(n));
+    end
+    wait_request_done(id + 1);
+    wait_quiet();
+    for (int n = 0; n < 2; n++)
+      if (cache_valid[1][places[n]])
+        fail($sformatf("two_flushes: slice %0d did not find a page stored after its recovery", n == 0 ? a : b));
+  endtask
+
+  task automatic test_two_flushes();
+    for (int attempt = 0; attempt < FLUSH_ATTEMPTS; attempt++) two_flush_attempt(attempt);
   endtask
 
   // ===========================================================================
