@@ -442,6 +442,10 @@ module rmap_top_tb;
   endfunction
 
   // Rules of the owners: take every record, apply in order, poison covered
+  // Pages of owner 0's records, in order of arrival, while watching
+  bit          watching;
+  bit [35:0]   watched_pages[$];
+
   // lookups on a FENCE, ACK behind every INSERT already queued, drop
   // everything on a FLUSH and answer each FLUSH with its own FLUSH_ACK.
   function automatic void owner_apply(int owner, bit [79:0] data);
@@ -451,6 +455,7 @@ module rmap_top_tb;
     records_taken[owner]++;
     case (int'(data[1:0]))
       REC_PATCH, REC_POISON: begin
+        if (watching && owner == 0) watched_pages.push_back(data[69:34]);
         place = place_of(owner, data[21:6], data[33:22]);
         if (place >= 0 && cache_valid[owner][place] && cache_page[owner][place] == data[69:34]) begin
           cache_valid[owner][place] = 0;
@@ -1099,6 +1104,7 @@ module rmap_top_tb;
     req_gap               = 0;
     req_gap_left          = 0;
     link_owner            = -1;
+    watching              = 0;
     link_last             = OWNERS - 1;
     link_policy           = 1;
     hold_request          = -1;

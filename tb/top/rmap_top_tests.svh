@@ -439,6 +439,46 @@
     traffic_off();
     wait_quiet(60000);
     drain_and_check();
+
+    walk_set_order();
+  endtask
+
+  // A WALK sends its chains in set order. Each slice gets an entry in set 4
+  // and then one in set 0, and owner 0 must see set 0's record first.
+  task automatic walk_set_order();
+    bit [35:0] pages [SLICES][2];
+    int        arrival [SLICES][2];
+    int        id;
+
+    core_reset_pulse(30.0);
+    wait_core_ready();
+    wait_quiet();
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 1; n >= 0; n--) begin
+        pages[s][n] = page_at(s, 4 * n, pasids[0], 26'(rand32()));
+        keep_translation(0, 2 * s + n, pages[s][n], pasids[0], cycle, 1'b0);
+      end
+    wait_quiet();
+
+    watched_pages.delete();
+    watching = 1;
+    id = model.requests.size();
+    submit(make_range(36'd0, 36, pasids[0], 1'b0), 1'b1, 5'd26);
+    wait_request_done(id);
+    wait_quiet();
+    watching = 0;
+
+    foreach (arrival[s, n]) arrival[s][n] = -1;
+    foreach (watched_pages[i])
+      for (int s = 0; s < SLICES; s++)
+        for (int n = 0; n < 2; n++)
+          if (watched_pages[i] == pages[s][n]) arrival[s][n] = i;
+    for (int s = 0; s < SLICES; s++)
+      if (arrival[s][0] < 0 || arrival[s][1] < 0)
+        fail($sformatf("walk: a record of slice %0d did not arrive", s));
+      else if (arrival[s][1] < arrival[s][0])
+        fail($sformatf("walk: slice %0d sent the record of set 4 before that of set 0", s));
+    drain_and_check();
   endtask
 
   // ===========================================================================
