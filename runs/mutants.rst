@@ -83,6 +83,15 @@ all     30     29             97%   85%
 control 20     17             85%   70%
 ======= ====== ============== ===== =====
 
+With the owner cases of the flush runs (run log, section 2.26), the top's
+random traffic changed, and mutant 2 (bit 2 of the WALK's set in
+u_slice2's admission stage inverted, so that the WALK visits every set in
+another order) survived. The walk run now ends with a case that gives each
+slice an entry in set 4 and then one in set 0 and checks that owner 0
+receives set 0's record first (interface specification, section 8.2). It
+fails on that mutant in every slice and passes on the RTL, and the next
+run of the draw caught mutant 2 again, with the figures of Table 3.
+
 Two further mutants were proved to change no output. The survivors of the
 last run and of the earlier ones are listed in Table 4 with the reason no
 port traffic was found to show them.
@@ -100,7 +109,6 @@ No. Mutant                                       Reason
     acknowledge is still high                    always low again before a new request is taken.
 === ============================================ ===========================================================
 
-Coverage of the top's benches, measured but not yet required, is 99.78% of
-lines (917 of 919) and 98.78% of branches (485 of 491). The lines left are
-the error-log branch for slice 3, and four of the branches left are the
-saturation arms of the 32-bit counters.
+Coverage of the top's benches, measured but not yet required, is 100% of
+lines and 98.99% of branches in the run of section 2.26 of the run log.
+The branches left are the saturation arms of the 32-bit counters.
