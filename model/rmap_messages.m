@@ -131,33 +131,18 @@ begin
   undefine queue.entry;
 end;
 
--- The owner drops the unsent INSERTs of translations that it lets go. Its
--- unsent ACKs and FLUSH_ACKs stay in their order.
-procedure purge(var queue : queue_t);
+-- Drops the unsent commands of one kind from an owner's outbox, keeping
+-- the order of the rest. On FLUSH the owner drops its INSERTs. At a core
+-- reset it drops its FLUSH_ACKs, since one from before the reset would
+-- answer the reset's FLUSH and let the older ACKs behind it pass the
+-- reset's ACK filter.
+procedure drop_kind(var queue : queue_t; kind : message_kind_t);
 var kept : queue_t;
 begin
   empty(kept);
   for i : 0 .. QUEUE_MAX - 1 do
     if i < queue.count then
-      if queue.entry[i].kind = M_ACK | queue.entry[i].kind = M_FLUSH_ACK then
-        kept.entry[kept.count] := queue.entry[i];
-        kept.count := kept.count + 1;
-      end;
-    end;
-  end;
-  queue := kept;
-end;
-
--- At a core reset the owner drops its unsent FLUSH_ACKs. One from before
--- the reset would answer the reset's FLUSH and let the older ACKs behind it
--- pass the reset's ACK filter.
-procedure drop_flush_acks(var queue : queue_t);
-var kept : queue_t;
-begin
-  empty(kept);
-  for i : 0 .. QUEUE_MAX - 1 do
-    if i < queue.count then
-      if queue.entry[i].kind != M_FLUSH_ACK then
+      if queue.entry[i].kind != kind then
         kept.entry[kept.count] := queue.entry[i];
         kept.count := kept.count + 1;
       end;
@@ -631,7 +616,7 @@ ruleset o : owner_t do
       if translation[o][taken.page] = T_CACHED then
         forget(o, taken.page);
         if taken.orphan then
-          purge(outbox[o]);
+          drop_kind(outbox[o], M_INSERT);
           orphan_records(o);
         end;
       elsif !taken.orphan then
@@ -658,7 +643,7 @@ ruleset o : owner_t do
           forget(o, p);
         end;
       end;
-      purge(outbox[o]);
+      drop_kind(outbox[o], M_INSERT);
       orphan_records(o);
       push(outbox[o], OUTBOX_DEPTH, owner_message(M_FLUSH_ACK, o, 0));
       undefine outbox[o].entry[outbox[o].count - 1].page;
@@ -952,7 +937,7 @@ begin
         lane_marks[o][s][r] := 0;
       end;
     end;
-    drop_flush_acks(outbox[o]);
+    drop_kind(outbox[o], M_FLUSH_ACK);
     push(record_queue[o], RECQ_DEPTH, flush_message());
     flush_pending[o] := 1;
     flush_taken[o] := 0;
