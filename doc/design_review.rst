@@ -2064,9 +2064,11 @@ Table 21. Findings on the owner rules for FLUSH.
        FLUSH_ACK is dropped as unexpected. With the withdrawn rule the old
        FLUSH_ACK always arrived before the take.
      - major
-     - Owners drop every unsent FLUSH_ACK when rst_core_n is asserted
-       (interface specification, section 14, rule 7; integration notes,
-       Table 8), so the first FLUSH_ACK after the reset answers its FLUSH
+     - Owners drop every unsent FLUSH_ACK when rst_core_n is asserted,
+       and owe none for a FLUSH taken at an edge at which rst_core_n is
+       low, before the block enters reset (interface specification,
+       section 14, rule 7; integration notes, Table 8), so the first
+       FLUSH_ACK after the reset answers its FLUSH
        and older ACKs ahead of it are still dropped. An RTL mend that keeps the count of taken and
        unanswered FLUSHes across a core reset would make the rule
        unnecessary, and is not made.
@@ -2076,7 +2078,8 @@ Table 21. Findings on the owner rules for FLUSH.
      - An owner that follows the rules raises UNEXPECTED after a core
        reset whenever an unsent FLUSH_ACK from before it is accepted.
      - minor
-     - No such FLUSH_ACK exists under rule 7.
+     - No such FLUSH_ACK exists under rule 7, including for a FLUSH
+       taken at the edges at which rst_core_n is low.
      - reviewer's harness
    * - E3
      - The change sets no bound on the FLUSH_ACKs that an owner owes. Each

@@ -260,7 +260,9 @@ owner      Answer each FLUSH with one FLUSH_ACK, in  pcie_req_ready stays low af
            wait to be sent.
 owner      Drop every unsent FLUSH_ACK when          A FLUSH_ACK from before the reset would answer
            rst_core_n is asserted, the one waiting   the reset's FLUSH, and the older ACKs behind it
-           on own_ins included.                      would reach the requests after the reset.
+           on own_ins included, and owe none for a   would reach the requests after the reset. The
+           FLUSH taken at an edge at which           block can hand over records at the edges at
+           rst_core_n is low.                        which rst_core_n is low until it enters reset.
 owners     Share own_ins through an arbiter that     A FLUSH_ACK that is never served holds
            serves every waiting owner within a       pcie_req_ready low after a core reset.
            bounded time (round robin).

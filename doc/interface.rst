@@ -694,8 +694,8 @@ cycles) with cmd_ready low, the top sends FLUSH to each owner, and
 pcie_req_ready stays low until all three owners have returned FLUSH_ACK.
 INSERTs of each owner return as POISON records until its FLUSH_ACK.
 own_ins_ready may be high during this time, so that FLUSH_ACK can arrive.
-The owners drop their unsent FLUSH_ACKs when the reset is asserted
-(section 14, rule 7).
+The owners drop their unsent FLUSH_ACKs when the reset is asserted, and
+owe none for a FLUSH taken while it is low (section 14, rule 7).
 
 A register access that is waiting for clk_core when rst_core_n is asserted is
 performed after the reset ends, on the registers' reset values. An access
@@ -779,10 +779,13 @@ leave while the owner still uses a translation of the range.
    requires. A FLUSH_ACK carries no fields, so an owner can hold the ones it
    owes as a count of at least 9 bits.
 7. When rst_core_n is asserted, it drops every FLUSH_ACK that it has not
-   yet sent, the one that waits on own_ins included. A FLUSH_ACK from before
-   the reset would answer the FLUSH that follows it and end the dropping of
-   older ACKs (section 5.2) too early, so that they could count for the
-   requests after the reset.
+   yet sent, the one that waits on own_ins included. It owes no FLUSH_ACK
+   for a FLUSH that it takes at an edge at which rst_core_n is low: the
+   block can still hand over records at those edges until it enters reset
+   (section 2), and such a FLUSH comes from before the reset. A FLUSH_ACK
+   from before the reset would answer the FLUSH that follows it and end the
+   dropping of older ACKs (section 5.2) too early, so that they could count
+   for the requests after the reset.
 
 The owners share own_ins through an arbiter that serves each owner with a
 command waiting within a bounded time, for example in turn. A FLUSH_ACK

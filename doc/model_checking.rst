@@ -315,7 +315,11 @@ are covered by the pipeline model only. own_ins is checked in the cycle
 that accepts a command, with no pin register, and the lane credit is the
 one place of the slice command queue, so an entry in a lane at a slice
 error finishes as a miss instead of waiting for the recovery. The entry
-FIFO has one place. Deadlock is checked, livelock is not.
+FIFO has one place. Deadlock is checked, livelock is not. A core reset is
+one step, so the model has no edges at which rst_core_n is low before the
+block enters reset, when the block can still hand over records (interface
+specification, section 2), and the part of owner rule 7 for a FLUSH taken
+at those edges is outside it.
 
 Three bounds hold the environment. A core reset comes only while no owner
 holds more than one unsent FLUSH_ACK, a slice fails only while no slice

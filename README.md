@@ -6,7 +6,7 @@ Egret-RMAP is the SmartNIC's ATS reverse-lookup index. For every IOVA page that 
 
 The design is **not signed off**. The latest clean build is release run T23 of commit `64514c1` (28 December 2026, 09:35 to 13:52, 4 hours 16 minutes): `make signoff` in a clean clone of that commit, with no other commit in between, built both levels to GDS, with the locked limits beside the clone. The slice's recorded run gives **SIGNOFF PASS** (28 checks passed, lock compared). The top's recorded run gives **SIGNOFF FAIL** with 24 checks passed: clocks now passes every item (clock slew and the port-register window are met at every corner), and the check fails only because its pending row, which this commit removes, has nothing left to cover; slack, electrical, ir and drc are open on their pending rows. Setup misses by 19.4 ps at SS (32 endpoints, 0.25 ns in all, the worst from u_gather's record FIFO of slice 1 into patch queue 1's front FIFO), and passes at TT and FF. Hold passes at every corner (+3.5 ps). One pin misses the data slew limit at SS. The static drop at the bump sites is 1.57% on VDD against the top's 1.5%. The deck finds 554 markers of one M4 rule, all on the memories inside the slices, whose pins the top's drc does not draw. LVS, equivalence with the RTL and the other checks pass. Of the own checks, flat timing fails at SS alone (skew across the hierarchy 57.2 ps in func and 58.6 ps in shift against 55.5 ps, T22 113.2 ps; setup -31.3 ps in func; TT, FF and hold pass), and the others pass. Every miss is listed with its figure in `signoff/pending`. T23 is the first release run of the clock change of commit `c420a46` (leaves that came back to the port from far away moved onto branches from the port, repeaters on the builder's delay nets). Release 1.0 (commit `7221dc2`, release run T19) is described below.
 
-The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The one made since is the owner command intake of commits `c689f41` and `d69d9e7`: its input registers stand beside their readers, ready comes from registers alone, and its entry FIFO has five entries (run log, sections 2.18 and 2.19). The owner rules for FLUSH changed after T23 without an RTL change (run log, section 2.26): owners take every record, FLUSH included, and answer each FLUSH with its own FLUSH_ACK, since two FLUSHes in an owner lane with the owner command FIFO full hung the block when owners held a FLUSH back, and they drop their unsent FLUSH_ACKs when rst_core_n is asserted. Commits after `64514c1` change documents, the message model, the top testbench and records only, so T23's layout and sign-off figures stand for them, except the top's bench, coverage and mutant checks, which read the testbench and were run again on it with `signoff run --only` and pass. Every implementation and sign-off figure below comes from release run T21 (commit `f254dec`, run log section 2.22) unless another run is named, and the bench figures from the RTL of commit `d69d9e7`. T21 reproduced the slice of runs S10, T19 and T20 to the last digit, and the top of trial X41 (run log, section 2.20) through its repair round. Against T20, its top carries the tree net repair of commit `c256d6b` (leaf copies at memories, repeaters on far tree sinks, late port registers moved up their tree) and the round rule of `f254dec`, which weighs data and clock slew misses together. Commits after `f254dec` change records and documents, except commit `61ae993`, which makes the routed repair run two rounds and tightens its round rule after review M (review record, section 18). On trial X42r, a second round from the same database as T21's met hold at FF (+6.9 ps) and left one setup endpoint at -34.3 ps (run log, section 2.21). That change has not been through a release run.
+The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The one made since is the owner command intake of commits `c689f41` and `d69d9e7`: its input registers stand beside their readers, ready comes from registers alone, and its entry FIFO has five entries (run log, sections 2.18 and 2.19). The owner rules for FLUSH changed after T23 without an RTL change (run log, section 2.26): owners take every record, FLUSH included, and answer each FLUSH with its own FLUSH_ACK, since two FLUSHes in an owner lane with the owner command FIFO full hung the block when owners held a FLUSH back, and they drop their unsent FLUSH_ACKs when rst_core_n is asserted and owe none for a FLUSH taken while it is low (run log, section 2.27). Commits after `64514c1` change documents, the message model, the top testbench and records only, so T23's layout and sign-off figures stand for them, except the top's bench, coverage and mutant checks, which read the testbench and were run again on it with `signoff run --only` and pass. Every implementation and sign-off figure below comes from release run T21 (commit `f254dec`, run log section 2.22) unless another run is named, and the bench figures from the RTL of commit `d69d9e7`. T21 reproduced the slice of runs S10, T19 and T20 to the last digit, and the top of trial X41 (run log, section 2.20) through its repair round. Against T20, its top carries the tree net repair of commit `c256d6b` (leaf copies at memories, repeaters on far tree sinks, late port registers moved up their tree) and the round rule of `f254dec`, which weighs data and clock slew misses together. Commits after `f254dec` change records and documents, except commit `61ae993`, which makes the routed repair run two rounds and tightens its round rule after review M (review record, section 18). On trial X42r, a second round from the same database as T21's met hold at FF (+6.9 ps) and left one setup endpoint at -34.3 ps (run log, section 2.21). That change has not been through a release run.
 
 ![Routed top of release run T23: the four slices in a 2 x 2 array, the request buffer on the west edge, the three patch queues in the east strip, and the top's logic in the strips and channels](runs/rmap_top_final.png)
 
