@@ -9,10 +9,12 @@
 set eco_swaps            0
 # Each round routes the whole top again from its guides (about 45 minutes at
 # 12 threads). A second round (trial X42r, after trial X41's first) took hold
-# at FF from -16.8 to +6.9 ps and the summed TNS from -234 to -34 ps, and two
-# rounds still fit a clean build of both levels with both sign-off runs in
-# under five hours.
-set eco_rounds           2
+# at FF from -16.8 to +6.9 ps and the summed TNS from -234 to -34 ps. On
+# release run T23's routed top, a third round (trial X55) took setup at SS
+# from -19.4 to -6.9 ps and the setup TNS from -247.6 to -6.9 ps, and cleared
+# the last data slew pin; the round rule still ends the repair early when a
+# round gains too little.
+set eco_rounds           3
 set eco_setup_margin_ps  5
 set eco_slew_margin_pct  10
 set eco_slew_buffer      BUFx4_ASAP7_75t_R

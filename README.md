@@ -8,6 +8,8 @@ The design is **not signed off**. The latest clean build is release run T23 of c
 
 The RTL is frozen at commit `4ab44d5` (section 3 of `runs/README.rst`); later RTL changes need a reason from a report, a review or a failing test. The one made since is the owner command intake of commits `c689f41` and `d69d9e7`: its input registers stand beside their readers, ready comes from registers alone, and its entry FIFO has five entries (run log, sections 2.18 and 2.19). The owner rules for FLUSH changed after T23 without an RTL change (run log, section 2.26): owners take every record, FLUSH included, and answer each FLUSH with its own FLUSH_ACK, since two FLUSHes in an owner lane with the owner command FIFO full hung the block when owners held a FLUSH back, and they drop their unsent FLUSH_ACKs when rst_core_n is asserted and owe none for a FLUSH taken while it is low (run log, section 2.27). Commits after `64514c1` change documents, the message model, the top testbench and records only, so T23's layout and sign-off figures stand for them, except the top's bench, coverage and mutant checks, which read the testbench and were run again on it with `signoff run --only` and pass. Every implementation and sign-off figure below comes from release run T21 (commit `f254dec`, run log section 2.22) unless another run is named, and the bench figures from the RTL of commit `d69d9e7`. T21 reproduced the slice of runs S10, T19 and T20 to the last digit, and the top of trial X41 (run log, section 2.20) through its repair round. Against T20, its top carries the tree net repair of commit `c256d6b` (leaf copies at memories, repeaters on far tree sinks, late port registers moved up their tree) and the round rule of `f254dec`, which weighs data and clock slew misses together. Commits after `f254dec` change records and documents, except commit `61ae993`, which makes the routed repair run two rounds and tightens its round rule after review M (review record, section 18). On trial X42r, a second round from the same database as T21's met hold at FF (+6.9 ps) and left one setup endpoint at -34.3 ps (run log, section 2.21). That change has not been through a release run.
 
+The routed repair at the top now runs three rounds (`flow/rmap_top/eco.tcl`, run log section 2.28). Trial X55 took T23's routed top through them on this machine: its first two rounds repeated T23's to the digit, and the third took setup at SS from -19.4 ps at 32 endpoints to -6.9 ps at 3 (TNS -0.25 to -0.012 ns), cleared the last data slew pin and kept hold met (+2.3 ps at FF). The top's `signoff run` on X55 read the same setup figure and passed electrical, clocks, lvs and equivalence; its static drop is not comparable, because no slice sign-off had run in that clone and the slices drew no power. This change has not been through a release run, which takes about four and a half hours with the slice built; the figures above and below stay those of T23.
+
 ![Routed top of release run T23: the four slices in a 2 x 2 array, the request buffer on the west edge, the three patch queues in the east strip, and the top's logic in the strips and channels](runs/rmap_top_final.png)
 
 ## Targets and results
@@ -38,7 +40,7 @@ The memories' power figures are estimates, 1.5 mW for each fakeram7_128x64, 4 mW
 
 Closed: the specification (`doc/interface.rst`), the plan with its derivations (`doc/plan.rst`), the review record (`doc/design_review.rst`, with the reviews of the implementation changes as W1 to W10, of the top floorplan change as R1 to R11, of the register port's pin change as P1 to P7, of a patch queue arrangement that was withdrawn as Q1 to Q8, of the top supply grid as G1 to G6, the findings from reading run T14 as C1 to C9, the review of the clock distribution change as Z1 to Z11, of the memory split and routed repair as B1 to B12, of a placement change that was not taken as K1 to K11, of a proposed owner command stage as O1 to O8, of the owner command registers beside their readers as D1 to D5, of the withdrawn free-register taps as J1 to J9, of the tree net repair as L1 to L8, of the routed repair's round rule as M1 to M7, of the leaves beside the port as F1 to F9 and, in its second version, H1 to H9, and of a gate change that was not landed as U1 to U9, and of the owner rules for FLUSH as E1 to E8), the two Murphi models (the message model in a base and a slice error configuration), the full RTL of both levels (frozen), the self-checking testbenches and reference models of both levels with their throughput figures, coverage and mutation records, constraints for the functional and scan shift modes, the floorplans of both levels, and the slice: routed to GDS with its views for the top, signed off with the command in its recorded and its release run, and passing the own checks that judge a single level. `make signoff` ran in a clean clone of one commit five times (T19 for release 1.0, finding C8, T20, T21, T22 and T23) and reached a verdict at both levels. On T23's final top the scan flush through all nine chains, the four-state runs, the level figures, the floorplan check, the bump feed points, the withdrawn-shape check and the nested-memory DRC check pass. `make handoff` built the hand-off views of both levels from T20's final databases with their manifest, and its latency, port and withdrawn-shape checks pass. The integration notes (`doc/integration.rst`) cover placement, pins, power, clocks, resets, owners, test, the views and every open row; their figures are T19's except where T20 is named.
 
-Open, each listed with its reason and figure in `signoff/pending` (figures of T23): the top's setup at SS (-19.4 ps, 32 endpoints, 0.25 ns in all; at global routing on T22's placement every failing path started at one or two gather record registers of slice 1 and ran about 900 ps of logic into the patch queues' front FIFOs and gate enables, trial X52); data slew at one pin at SS; the top's static drop at the bump sites (1.57% on VDD against 1.5%, 2.03% with the slice's), whose worst point lies where sign-off draws each slice's current at the middle of its M6 supply pins, after three attempts; and flat timing across the hierarchy at SS (skew 57.2 and 58.6 ps against 55.5 ps, worst g_slice[2].u_lane.out_valid_reg into u_slice2's skid register; setup -31.3 ps in func at 233 endpoints), while TT, FF and hold pass. Against T22, the change of `c420a46` took the clock slew pin, the two port registers outside their window and the late top registers away (the top's insertion at SS now 489.9 to 553.3 ps, T22 481.2 to 631.5 ps), and setup moved from -34.1 ps at 4 endpoints to -19.4 ps at 32, hold from +8.7 to +3.5 ps. The clocks pending row is removed, since sign-off found nothing left under it. Trial X54, run on T22's placement during T23 (the free registers' tree hung on the gated tree's root buffer to share its clock path, and balance delay buffers given back to registers that launch failing paths), read -29.5 ps of setup and -16.4 ps of hold at global routing against X52's -26.8 and -12.0 ps; it is not landed. Trial X49 let small clock gates drive their registers themselves, but it broke the clock slew limit at TT at 97 pins (review finding U1), and it is not landed. The slices' internal paths read in flat timing as in the slice's own sign-off (+4.5 ps setup, +4.2 ps hold in run T17), so the slice keeps its margins (finding C9). The top's drc row is a tool item: its 554 M4.W.3 markers all lie on the slices' memories, whose LEF pins the top's drc does not draw inside the slice's GDS, while the slice's own run on the same GDS passes; `scripts/check_nested_drc.py` stands in and passes on T23's GDS.
+Open, each listed with its reason and figure in `signoff/pending` (figures of T23 unless trial X55 is named): the top's setup at SS (-19.4 ps, 32 endpoints, 0.25 ns in all in T23, and -6.9 ps at 3 endpoints, 0.012 ns in all, in trial X55 with the third repair round, run log section 2.28; at global routing on T22's placement every failing path started at one or two gather record registers of slice 1 and ran about 900 ps of logic into the patch queues' front FIFOs and gate enables, trial X52); data slew at one pin at SS in T23, met at every corner in trial X55, so its pending row is removed; the top's static drop at the bump sites (1.57% on VDD against 1.5%, 2.03% with the slice's), whose worst point lies where sign-off draws each slice's current at the middle of its M6 supply pins, after three attempts; and flat timing across the hierarchy at SS (skew 57.2 and 58.6 ps against 55.5 ps, worst g_slice[2].u_lane.out_valid_reg into u_slice2's skid register; setup -31.3 ps in func at 233 endpoints), while TT, FF and hold pass. Against T22, the change of `c420a46` took the clock slew pin, the two port registers outside their window and the late top registers away (the top's insertion at SS now 489.9 to 553.3 ps, T22 481.2 to 631.5 ps), and setup moved from -34.1 ps at 4 endpoints to -19.4 ps at 32, hold from +8.7 to +3.5 ps. The clocks pending row is removed, since sign-off found nothing left under it. Trial X54, run on T22's placement during T23 (the free registers' tree hung on the gated tree's root buffer to share its clock path, and balance delay buffers given back to registers that launch failing paths), read -29.5 ps of setup and -16.4 ps of hold at global routing against X52's -26.8 and -12.0 ps; it is not landed. Trial X49 let small clock gates drive their registers themselves, but it broke the clock slew limit at TT at 97 pins (review finding U1), and it is not landed. The slices' internal paths read in flat timing as in the slice's own sign-off (+4.5 ps setup, +4.2 ps hold in run T17), so the slice keeps its margins (finding C9). The top's drc row is a tool item: its 554 M4.W.3 markers all lie on the slices' memories, whose LEF pins the top's drc does not draw inside the slice's GDS, while the slice's own run on the same GDS passes; `scripts/check_nested_drc.py` stands in and passes on T23's GDS.
 
 The worst setup paths of T19 ran from the owner command pins on the east edge into logic 250 to 350 um west of them, and nine placements (X16 to X24) did not remove them. Commits `c689f41` and `d69d9e7` removed them without changing any cycle of the insert check: the owner command's input registers stand beside their readers and the input budget carries the wire, ready is computed from registers alone, and the entry FIFO has a fifth entry so that ready is high wherever it was before (review findings D1 to D5). Setup after global routing went from -204.4 to -40.4 ps, hold passes at sign-off, and the owner command paths are gone from the misses (run log, sections 2.18 and 2.19). Three further placements (X28 to X30) showed figures moving by up to 280 ps between netlists and placements that differ little. The routed repair of T20 and T21 ran one round, because each round routes the whole top again (44 and 46 minutes), and from commit `61ae993` it runs two. A last repair that kept the other wires stopped in detailed routing on pins that it had not touched (experiment F1). A grid with M7 every 2.7 um over the slices reached 1.22% on VDD on T14's routed top but was not taken, because almost all of its gain lies in the way sign-off draws each slice's current at one point (finding G2). The weaknesses found by the reviews (W4, W5, W7, R1 to R11, P1, P2, P5 to P7, G2, G4 to G6, Z6, B4, B9, B11, B12, K4, K9, O8, E3, J5, L1, L3 to L8, M1, M2, F3, F5, F7 and H4 to H8 in `doc/design_review.rst`) stand where they are marked as not changed.
 
